@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and saw only the requirements and the plan. Each row is a fault they showed
+with a concrete case, the fix now in the design, and the test or run that
+covers it. Rows S1 to S3 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The always-on scan chain took its enable through a ``VDD_SW`` buffer
+       and a clamp. After ``ring_rst_n`` the clamps are closed, the enable
+       reads 0 and the chain captures instead of shifting. While it shifts,
+       the sequencer's flops drive the shift pattern onto ``pwr_sw_enable``
+       and switch the rail off under the main chains.
+     - high
+     - ``scan_en`` and ``test_mode`` are buffered in ``PD_AON``. With
+       ``test_mode`` high the sequencer's outputs are forced after its
+       registers to enable high, clamps open and reset inactive.
+     - scan shift simulation of the always-on chain right after
+       ``ring_rst_n`` with ``PD_SW`` forced unknown, asserting that
+       ``pwr_sw_enable`` and the clamp enable never change (not built yet)
+   * - R2
+     - The tap enable gated only the request register's clock. A masked hop
+       whose write enable was left high keeps writing its stale stream and
+       data, and reads return stale operands with valid set. After power-up
+       the stale selects are unknown.
+     - high
+     - Each of the three enables is ANDed with the hop's tap enable before
+       its flop, so a masked hop neither reads nor writes.
+     - bench run that clears one ``TAP_MASK`` bit through the ring while
+       that hop is requested and checks the switch cycle
+   * - R3
+     - Operand valid bits sat behind the read-enable clock gate. Resets are
+       synchronous, so after a reset ``tap_rd*_valid`` kept its old value
+       (or stayed unknown after power-up) until the hop was read again.
+     - high
+     - Operand valid bits are ungated flops with reset. Only operand data is
+       gated and holds.
+     - bench run that resets right after reads at every hop; four-state reset
+       simulation (not built yet)
+   * - R4
+     - The sequencer looked at ``pwr_sw_good`` only during power-up. With a
+       lagging power-good a quick off-on request released the clamps onto a
+       collapsing rail, and a drop that this section did not request left
+       the clamps open for the whole outage.
+     - high
+     - Power-up waits for 16 consecutive ring cycles of synchronized
+       power-good, and power-good falling while the rail is requested applies
+       the clamps and the reset at once.
+     - bench runs with a lagging regulator model, an off-on request inside
+       the lag and an unrequested power-good drop
+   * - R5
+     - Clamps closed before the ``PD_SW`` reset and asynchronously to
+       ``clk``. A power-down or ``ring_rst_n`` in mid-traffic could pull
+       ``wb_out`` valid low at the port's setup edge and tear a word at the
+       memory.
+     - medium
+     - The reset is asserted one ring cycle before the clamps close, also in
+       the sequencer's reset state, and released one cycle after they open.
+       The edge output registers reset data as well as valid.
+     - bench runs that power down and pulse ``ring_rst_n`` at several
+       ``ring_clk`` phases in the sustained workload
+   * - R6
+     - A single 0.40 ns tile input budget was earlier than the top can
+       deliver. North requests arrive at 0.45 ns plus a port buffer, and the
+       reset and ``hop_enable`` need more than 0.45 ns to cross 720 um to
+       tile 7.
+     - medium
+     - North request pins get 0.50 ns. The reset and ``hop_enable`` are
+       registered again in the north strip above each tile, with equal
+       register depth for every tile.
+     - flat SS timing from the ``tap_*`` ports and the north strip registers
+       into every tile (not built yet)
+   * - R7
+     - A bump grid centred on the outline put both ``VDD_AON`` sites off the
+       ``PD_AON`` strip and no ``VDD_SW`` site over the west strip or tile 0.
+       The lateral M8 path from x = 122 um needed over 40% of M8 to hold the
+       top's share of the drop.
+     - high
+     - The west column of bump sites lies over the ``PD_AON`` strip. The
+       tile's share of the drop is 0.6% and the top's 1.8%.
+     - sign-off IR drop at the top on the first full layout, at the worst
+       ``VDD_SW`` node west of tile 1 (not run yet)
+   * - R8
+     - 16 um M9 bump pads break ASAP7's 2 um maximum width on M9 (and M8 has
+       the same limit).
+     - high
+     - Each bump landing is a group of parallel M8 and M9 straps of 2 um or
+       less, and the sign-off feed points lie on those straps.
+     - sign-off DRC at the top, rule M9.W.5 (not run yet)
+   * - R9
+     - The west strip sat next to the clock port while the tiles were
+       balanced to the far end, so its tree needed about 0.4 ns of buffers.
+       Buffer and wire delay scale differently from SS to FF, so the west
+       strip clocked 40 to 80 ps early at FF and hold failed on the 528 bits
+       into tile 0.
+     - medium
+     - The trunk branches from the middle of the north strip, and both end
+       strips are leaves of the same tree with the tile taps' wire length and
+       buffer types.
+     - cross-boundary skew script at SS and FF, and flat FF hold from the
+       west strip into ``u_tile_0`` (not built yet)
+   * - S1
+     - Two sections share ``VDD_SW`` and the regulator keeps it on while
+       either requests it. Section A is powered down and waits for
+       power-good to fall, which never happens because section B still
+       requests the rail. Power-up was entered only from the off state, so
+       A stayed clamped until ``ring_rst_n``.
+     - high
+     - The requests combine as an OR at the regulator. ``POWER_CTRL`` = 1
+       ends the wait for power-good to fall and enters power-up, which
+       releases the clamps only after 16 ring cycles of steady power-good,
+       longer than the regulator's turn-off delay.
+     - bench run with a regulator model that keeps power-good high through a
+       power-down, then a power-up without ``ring_rst_n``
+   * - S2
+     - The port budgets named no reference edge and left out the clock trunk
+       delay from the ``clk`` port to the registers, so a neighbour aligned
+       to the ``clk`` port could change its data before our input registers
+       capture it.
+     - medium
+     - Port delays count from the mean arrival of the clock at the section's
+       registers. The insertion delay from the ``clk`` port is published for
+       each corner once the clock tree is built, and the chip-level tree
+       balances the section by it.
+     - sign-off timing with port budgets against the mean arrival; the
+       published insertion delay (not built yet)
+   * - S3
+     - After a power cycle with ``TAP_MASK`` bit 5 cleared, the tiles left
+       reset before the reloaded mask arrived. With a shadow reset to all
+       ones a write at hop 5 in the first cycle overwrote a stream word.
+     - high
+     - The shadow resets to zero and reloads during a 32-cycle reset hold.
+       The reset and the mask then pass the same number of registers to the
+       tiles, so the first accepted request already sees the mask.
+     - bench run with a masked hop requested in the first accepted cycle
+       after a reset

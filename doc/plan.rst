@@ -1,0 +1,284 @@
+Stream register fabric section: implementation plan
+===================================================
+
+The stream register fabric section carries 32 streams of 32 data bits and a
+valid bit across one row of functional slices. Sixteen streams run east, away
+from the weight memory, and sixteen run west, towards it. Every stream moves
+one hop per 1.0 ns cycle with no flow control, because the compiler schedules
+every tap by cycle. At each hop the slice above can read two streams and
+overwrite one. The chip has 20 rows of slices, split by the weight memory, so
+it carries 40 sections, and the west-hemisphere copies are mirrored.
+
+The section is eight copies of one hardened tile, ``srf_tile``, in a row, with
+strips of top-level logic at both ends and along the north edge. It is built
+in ASAP7 with OpenROAD-flow-scripts and the team's own hook scripts. The
+ports, registers and every cycle-level rule are in the interface
+specification ("Interface of the stream register fabric section"); this note
+gives the structure, the sizes and the budgets behind it.
+
+Levels and parameters
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - top level
+     - ``srf_section``
+   * - hardened tile
+     - ``srf_tile``, instances ``u_tile_0`` (west) to ``u_tile_7`` (east)
+   * - hops per tile
+     - ``HOPS_PER_TILE`` = 4, so 32 hops numbered 0 to 31 from west to east
+   * - streams
+     - 16 eastbound (0 to 15), 16 westbound (16 to 31), 33 bits each
+   * - latency
+     - ``8 * HOPS_PER_TILE + 2`` = 34 cycles, edge to edge, every stream
+   * - bandwidth
+     - 512 bits per cycle each way, 1.02 Tb/s in total at 1.0 GHz
+   * - clocks
+     - ``clk`` (1.0 ns in ``func``, 10 ns in ``shift``), ``ring_clk``
+       (10 ns, asynchronous)
+   * - supplies
+     - ``VDD_SW`` (domain ``PD_SW``), ``VDD_AON`` (domain ``PD_AON``),
+       ``VSS``, both rails 0.7 V nominal
+
+We planned four hops per tile and kept four after the first synthesis
+(see the run records), because three hops would leave the tile well short of
+the 26,000 cells that the floorplan and the top's channel count assume.
+
+Pipeline
+--------
+
+A word presented at ``eb_in`` in cycle t is loaded by the west edge input
+register at the end of cycle t, passes the 32 hop registers, and is loaded by
+the east edge output register at the end of cycle t+33, so it is on
+``eb_out`` in cycle t+34. Westbound words take the mirror path. No stage may
+be added anywhere on this path, including the hop that crosses from one tile
+to the next, so the tile's boundary is drawn straight through the hop
+registers: a tile's stream outputs come straight from its last hop registers
+and its inputs go straight to the write-insert selects of its first hop.
+
+.. list-table:: A tap request at hop g
+   :header-rows: 1
+
+   * - cycle
+     - what happens
+   * - t
+     - the slice drives the request on the north ports; each enable is ANDed
+       with the hop's tap enable and the request is registered at the end of
+       the cycle, the selects and write data behind one clock gate
+   * - t+1
+     - the two 32:1 selects read the 32 hop registers of hop g; the write
+       replaces the word moving into hop register g of the named stream; the
+       operands are registered at the end of the cycle
+   * - t+2
+     - the operands are on ``tap_rd0_*`` and ``tap_rd1_*``
+
+The 32:1 selects are the deepest logic in the fabric. Each is a five-level
+tree of 2:1 selects steered by a registered 5-bit stream number, so the select
+registers fan out to 33 bits of 16 first-level selects each, and the flow
+buffers that fan-out. Per hop the tile holds 1,056 hop registers, 1,056
+write-insert selects, 66 operand registers and the request register.
+
+Always-on control
+-----------------
+
+The west end of the section is an always-on strip (``PD_AON``) on
+``ring_clk``. It holds the ring stage, the power-up sequencer, the clamps on
+``wb_out`` and the buffers of every port that must work with ``VDD_SW`` off.
+The ring stage is one register on the chip's register ring, and its four
+registers (``ID``, ``TAP_MASK``, ``POWER_CTRL``, ``POWER_STATUS``) are read
+and written by ring packets in every power state.
+
+The sequencer drives the regulator's enable, the ``PD_SW`` reset and the
+clamps. Power-down asserts the reset one ``ring_clk`` cycle before the clamps,
+so the west edge already shows zeros with valid low when the clamps close, and
+power-up releases them in the opposite order. The wait for power-good counts
+16 consecutive ring cycles of a synchronized ``pwr_sw_good`` before the reset
+hold begins, so a regulator whose power-good lags cannot release the clamps
+onto a falling rail. A power-good drop that this section did not request
+applies the clamps and the reset at once. The rail is shared with the slices
+to the north and the next section east, and the regulator keeps it on while
+any of them requests it, so a power-down that never sees power-good fall
+returns to power-up as soon as ``POWER_CTRL`` asks for it.
+
+``TAP_MASK`` lives on the ring and reaches the hops through a strobe that the
+ring side flips at every ``ring_clk`` edge. The ``clk`` side loads its shadow
+register one cycle after each strobe edge has passed a two-flop synchronizer,
+so the shadow follows ``TAP_MASK`` within six ``clk`` cycles and needs no
+request to reload after a reset. The fabric reset clears the shadow to zero
+and is held for 32 cycles after ``rst_n`` and the sequencer release it, which
+covers at least one reload at the ring clock's period. The reset and the mask
+then pass a register in the west strip and a register above each tile, so
+every tile leaves reset in the same cycle and already sees the reloaded mask.
+A masked hop neither reads nor writes, also in its first cycle after reset.
+
+Power domains
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - supply
+     - contents
+   * - ``PD_AON``
+     - ``VDD_AON``
+     - ``u_aon``: ring stage, sequencer, clamps, the buffers of ``wb_out_*``,
+       ``ring_*``, ``pwr_*``, ``ring_clk``, ``ring_rst_n``, ``scan_en``,
+       ``test_mode`` and ``scan_*_aon``
+   * - ``PD_SW``
+     - ``VDD_SW``
+     - the eight tiles, the west, east and north strips
+
+The only ``PD_SW`` signals that enter ``PD_AON`` are the ``wb_out`` bits,
+and each passes an AND2 clamp on ``VDD_AON`` that forces data to zero and
+valid low. The slices to the north and the next section east share
+``VDD_SW``, so their signals need no clamp. Signals from ``PD_AON`` into
+``PD_SW`` need none either. ``scan_en`` and ``test_mode`` are buffered in
+``PD_AON`` because the always-on scan chain needs them with ``VDD_SW`` off,
+and ``test_mode`` holds the sequencer's outputs in the powered state so that
+its own flops can shift. The UPF (``upf/srf_section.upf``) states the domains,
+the supplies and the clamp strategy.
+
+Clocking
+--------
+
+``clk`` enters on the west edge and runs as a trunk along the north strip to
+its middle, where a balanced binary tree branches out. Its leaves are one tap
+at each tile's ``clk`` pin (centre of the tile's north edge) and one tap for
+each end strip, all with the same wire length and buffer types, so that they
+track each other from SS to FF. The end strips' trees copy the tile's own
+insertion delay with buffers. Targets: every hop register within 15 ps of the
+mean arrival at every corner, and neighbouring hop registers across each tile
+boundary within 10 ps. ``ring_clk`` has its own small tree inside ``PD_AON``.
+
+Port delays count from the mean arrival of the clock at the section's own
+registers. The slices above and the neighbouring sections must be clocked
+from the same chip-level tree point, so the insertion delay from the ``clk``
+port to that mean arrival is published for each corner in the integration
+notes once the tree is built, and the chip-level tree balances the section's
+``clk`` port by that amount.
+
+Floorplan
+---------
+
+The tile is laid out in 33 horizontal bit bands, one for each data bit and
+one for valid. Band b holds bit b of all 32 streams at every hop and bit b of
+both operand selects, so each 32:1 select gathers its inputs from its own
+band. The four hops are vertical stripes from west to east. Stream pins sit
+in their bit band on the west and east edges, and every output pin has exactly
+the y of the matching input pin on the other edge, so that neighbouring tiles
+join by straight wires across the channel. The tap pins of a hop sit on the
+north edge above its stripe, and ``clk`` at the centre of the north edge.
+
+Sizes follow from the tile's cell area at 50% utilization, because the tile
+is limited by wiring rather than cells:
+
+- core area = cell area / 0.5, at 1.2:1, so width = sqrt(1.2 x core area)
+  and height = width / 1.2;
+- the first estimate of 4,000 um2 of cells gives an 8,000 um2 core of about
+  98 x 82 um; the measured figure replaces it in the run records;
+- each edge carries 1,056 stream pins (528 in, 528 out) in 33 bands of about
+  2.5 um, 32 pins a band, on M4 (48 nm pitch) and M6 (64 nm pitch), which
+  leaves every second track free;
+- each hop stripe of about 24 um carries 116 tap pins on the north edge on
+  M5 (48 nm pitch, 500 tracks a stripe).
+
+The section is, from west to east, the ``PD_AON`` strip (about 8 um), the west
+strip (about 12 um), the eight tiles with 4 um channels, and the east strip
+(about 12 um), with a north strip about 4 um tall above the tiles. That gives
+about 8 + 12 + 8 x 98 + 7 x 4 + 12 = 844 um by 82 + 4 = 86 um. The west and
+east strips each hold 1,056 edge registers and the port buffers of their
+edge. The north strip holds the buffers of the 3,712 north ports, the clock
+trunk, the per-tile reset and ``hop_enable`` registers and the control
+repeaters. It is also the top's only east-west routing between the ends,
+because the tiles own M1 to M6 and M7 runs north-south. The channels carry
+only the tile-to-tile stream wires and stay under 10 um.
+
+Power grid and IR drop
+----------------------
+
+The tile has M1 and M2 rails and paired ``VDD_SW`` and ``VSS`` straps on M5
+and M6, which are its power pins and take at most 10% of the M5 and M6
+tracks. The top adds M7 straps over the tiles and M8 and M9 straps fed from
+the bumps. Bumps sit on a 50 um grid whose west column lies over the
+``PD_AON`` strip, with two rows of 17 centred in the section's height. The
+south-west site and every second site from it are ``VSS``, the two westmost
+remaining sites are ``VDD_AON`` and the rest ``VDD_SW``. ASAP7 allows M8 and
+M9 shapes no wider than 2 um, so each bump landing is a group of parallel
+straps of 2 um or less, and the sign-off points sit on those straps.
+
+The static drop limit is 3% of each rail at 1.25 times the power of the
+sustained workload. Static drop scales with current, so the limit at the
+workload's own power is 3% / 1.25 = 2.4%. The drops of the two levels add,
+so we share it out as 0.6% for the tile (from its strap pins) and 1.8% for
+the top (from the bumps to the tile pins). The top takes the larger share
+because its thin M8 and M9 carry the lateral current. The west end is the
+hardest part, since the west strip and the west half of tile 0 are fed over
+M8 from the first ``VDD_SW`` site.
+
+Timing budgets
+--------------
+
+SS (0.63 V, 100 C) sets setup and FF sets hold, with TT for power, 5% OCV on
+cells and nets, 30 ps setup and 10 ps hold uncertainty. The section's ports
+have 350 ps for stream ports, 450 ps for the north ports and 4 ns for ring,
+regulator and test ports. The tile's port budgets are derived from them:
+
+.. list-table:: Tile port budgets in ``func`` (max; every min is 0)
+   :header-rows: 1
+
+   * - tile pins
+     - budget
+     - derivation
+   * - stream inputs
+     - 400 ps input
+     - driven by a neighbour's hop register or an edge register at about
+       320 ps after the clock, plus the channel wire and the top's OCV
+   * - stream outputs
+     - 650 ps output
+     - valid 1000 - 30 - 650 = 320 ps after the clock, leaving 80 ps for the
+       channel, skew and the top's OCV before the 400 ps input budget
+   * - north request inputs
+     - 500 ps input
+     - the section's 450 ps plus the port buffer in the north strip
+   * - operand outputs
+     - 500 ps output
+     - the section's 450 ps less the port buffer
+   * - ``rst_n``, ``hop_enable``
+     - 400 ps input
+     - driven from the north strip register above the tile
+
+The minimum is 0 on every pin, so the tile closes hold at its own boundary
+and the top adds no hold buffer to a crossing. Hold misses caused by clock
+skew between tiles are taken out in the clock tree, not in the channels.
+Long paths are fixed in the RTL while placed timing at SS is more than about
+5% of the period short.
+
+Test
+----
+
+Every flop is on a scan chain. Each tile has 16 chain segments of about 290
+flops, eight running east and eight running west. The top joins them by
+abutment: ``scan_in[7:0]`` enter at the west edge, pass the west strip and the
+eastward segments of all tiles, turn in the east strip, come back through the
+westward segments and leave at ``scan_out[7:0]``, about 4,900 flops a chain.
+``PD_AON`` has its own chain on ``ring_clk`` from ``scan_in_aon`` to
+``scan_out_aon``. ``scan_en`` passes from tile to tile as a daisy chain. No
+chain ends on a synchronizer's first stage.
+
+Verification
+------------
+
+The reference model and the self-checking section testbench are written from
+the interface specification, by another engineer than the RTL's author. The
+bench tests the tile where it stands inside the section and compares every
+output in every cycle with the model. Its sustained workload, in which every
+hop reads and writes every cycle, measures the bandwidth and latency and
+gives the activity for power. Sign-off runs the bench on RTL and netlists,
+with coverage and mutants. The project's own scripts cover the scan shift
+simulation, the four-state reset and power-down simulations, flat timing
+across the hierarchy, tile utilization, channel width, the SLVT share, the
+hold buffer share and clock skew across tile boundaries.

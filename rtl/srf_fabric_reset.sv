@@ -1,0 +1,102 @@
+// Fabric reset and tap mask shadow in the west strip.
+module srf_fabric_reset
+  import srf_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            sequencer_reset,
+  input  logic            mask_strobe,
+  input  logic [HOPS-1:0] tap_mask,
+  input  logic            scan_en,
+  output logic            fabric_rst_n,
+  output logic [HOPS-1:0] hop_enable
+);
+
+  // RESET SYNCHRONIZERS
+  logic rst_n_sync;
+  logic sequencer_reset_sync;
+  logic source_reset;
+
+  srf_sync u_rst_sync (
+    .clk      (clk),
+    .async_in (rst_n),
+    .sync_out (rst_n_sync)
+  );
+
+  srf_sync u_sequencer_reset_sync (
+    .clk      (clk),
+    .async_in (sequencer_reset),
+    .sync_out (sequencer_reset_sync)
+  );
+
+  assign source_reset = ~rst_n_sync | sequencer_reset_sync;
+
+  // MASK STROBE SYNCHRONIZER
+  logic strobe_sync;
+  logic strobe_seen;
+  logic mask_load;
+
+  srf_sync u_strobe_sync (
+    .clk      (clk),
+    .async_in (mask_strobe),
+    .sync_out (strobe_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    strobe_seen <= strobe_sync;
+  end
+
+  assign mask_load = strobe_sync ^ strobe_seen;
+
+  // MASK SHADOW
+  // TAP_MASK changes only at a ring edge, which also flips the strobe. The
+  // shadow loads at the third clk edge after it and the ring period is ten clk
+  // cycles, so the held value is stable whenever it is sampled.
+  logic            shadow_enable;
+  logic            shadow_clk;
+  logic [HOPS-1:0] mask_shadow;
+  logic            mask_loaded;
+
+  assign shadow_enable = mask_load | source_reset;
+
+  srf_clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (shadow_enable),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    if (source_reset)
+      mask_shadow <= '0;
+    else
+      mask_shadow <= tap_mask;
+  end
+
+  always_ff @(posedge clk) begin
+    if (source_reset)
+      mask_loaded <= 1'b0;
+    else if (mask_load)
+      mask_loaded <= 1'b1;
+  end
+
+  // RESET HOLD
+  logic [HOLD_BITS-1:0] hold_count;
+  logic                 fabric_reset;
+
+  always_ff @(posedge clk) begin
+    if (source_reset)
+      hold_count <= RESET_HOLD_CYCLES;
+    else if (hold_count != '0)
+      hold_count <= hold_count - 1'b1;
+  end
+
+  assign fabric_reset = source_reset | (hold_count != '0) | ~mask_loaded;
+
+  // WEST STRIP OUTPUT REGISTERS
+  always_ff @(posedge clk) begin
+    fabric_rst_n <= ~fabric_reset;
+    hop_enable <= mask_shadow;
+  end
+
+endmodule
