@@ -1,0 +1,74 @@
+{
+  "top": "srf_tile",
+  "files": [
+    "rtl/srf_pkg.sv",
+    "rtl/srf_clock_gate.sv",
+    "rtl/srf_hop.sv",
+    "rtl/srf_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "srf_section_tb",
+    "files": [
+      "rtl/srf_sync.sv",
+      "rtl/srf_clamp_cell.sv",
+      "rtl/srf_north_regs.sv",
+      "rtl/srf_edge_west.sv",
+      "rtl/srf_edge_east.sv",
+      "rtl/srf_fabric_reset.sv",
+      "rtl/srf_ring_stage.sv",
+      "rtl/srf_power_seq.sv",
+      "rtl/srf_clamp.sv",
+      "rtl/srf_aon.sv",
+      "rtl/srf_section.sv",
+      "model/srf_model.sv",
+      "tb/srf_section_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_tile_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=taps +seed=1",
+      "+test=taps +seed=2",
+      "+test=fabric_reset",
+      "+test=ring_reset",
+      "+test=power +seed=1",
+      "+test=power +seed=2",
+      "+test=ring",
+      "+test=read_reset",
+      "+test=shared_rail"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/srf_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/srf_tile/config.mk",
+    "sdc": [
+      "sdc/srf_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
