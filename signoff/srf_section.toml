@@ -3,7 +3,7 @@ design = "designs/srf_section.json"
 patience = 4
 
 [files]
-synth = "build/srf_section/results/asap7/srf_section/base/1_synth.v"
+synth = "build/srf_section/results/asap7/srf_section/base/1_2_yosys.v"
 odb = "build/srf_section/results/asap7/srf_section/base/6_final.odb"
 gds = "build/srf_section/results/asap7/srf_section/base/6_final.gds"
 

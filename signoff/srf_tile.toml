@@ -2,7 +2,7 @@ include = "signoff/srf_tile.limits.toml"
 design = "designs/srf_tile.json"
 
 [files]
-synth = "build/srf_tile/results/asap7/srf_tile/base/1_synth.v"
+synth = "build/srf_tile/results/asap7/srf_tile/base/1_2_yosys.v"
 odb = "build/srf_tile/results/asap7/srf_tile/base/6_final.odb"
 gds = "build/srf_tile/results/asap7/srf_tile/base/6_final.gds"
 

@@ -1,0 +1,34 @@
+# Stream register fabric section
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include flow/tile.mk
+-include flow/section.mk
+
+.PHONY: all lock bench function-tile function-section early-tile early-section ci
+
+all: tile-place
+
+# SIGN-OFF CHECKS
+lock:
+	signoff lock
+
+# Mutants run at both levels because each level draws its own from its own RTL.
+function-tile:
+	signoff run signoff/srf_tile.toml --only lock,design,bench,mutants -j 4 --out build/signoff/function-tile
+
+function-section:
+	signoff run signoff/srf_section.toml --only lock,design,bench,mutants -j 4 --out build/signoff/function-section
+
+early-tile: tile-place
+	signoff run signoff/srf_tile.toml --early $(TILE_PLACED) -j 4 --out build/signoff/early-tile
+
+early-section: section-synth
+	signoff run signoff/srf_section.toml --early $(SECTION_RESULTS)/1_2_yosys.v -j 4 --out build/signoff/early-section
+
+# CONTINUOUS INTEGRATION
+# Each step's log is in build/ci; the last line counts the steps that passed and failed.
+ci:
+	scripts/ci.sh
