@@ -1,0 +1,55 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup at SS with 5%
+OCV and 30 ps uncertainty in ``func``, from the flow's own report after the
+stage reached; hold is at FF. Cell area excludes fill and taps where the
+record says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - commit
+     - record
+   * - R0
+     - tile
+     - trial synthesis and rough placement
+     - +226 (decoded taps), -460 before repair (indexed taps)
+     -
+     -
+     -
+     -
+     - 3,124 / 3,673
+     - 25232b8
+     - :doc:`r0_read_tap`
+   * - T0
+     - tile
+     - detailed placement
+     - -66.6
+     - -68,837 (global placement)
+     -
+     -
+     -
+     - 4,155
+     - ddbb1f3
+     - :doc:`t1_tile_placement`
+   * - T1
+     - tile
+     - detailed placement
+     - +84.9
+     - 0
+     - +14.6 (ideal clock)
+     - 0 (estimate)
+     -
+     - 4,540
+     - ddbb1f3
+     - :doc:`t1_tile_placement`
