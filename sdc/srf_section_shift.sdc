@@ -1,0 +1,92 @@
+# MODE
+# Scan shift holds scan_en and test_mode high for the whole test. With test_mode high the sequencer
+# forces its PD_SW reset off and the clamps released, so those two crossings carry constants here.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_inputs]
+set_load 10 [all_outputs]
+
+# CLOCK REFERENCE
+source /opt/signoff/sdc.tcl
+set fabric [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# FABRIC PORTS
+set fabric_inputs [get_ports {eb_in_* wb_in_* tap_rd0_en* tap_rd1_en* tap_wr_en* tap_rd0_stream* tap_rd1_stream* \
+  tap_wr_stream* tap_wr_data* scan_en scan_in*}]
+set fabric_outputs [get_ports {eb_out_* wb_out_* tap_rd0_data* tap_rd1_data* tap_rd0_valid* tap_rd1_valid* scan_out*}]
+set_input_delay {*}$fabric -max 4000 $fabric_inputs
+set_input_delay {*}$fabric -min 0 $fabric_inputs
+set_output_delay {*}$fabric -max 4000 $fabric_outputs
+set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+# RING, REGULATOR AND ALWAYS-ON TEST PORTS
+set ring_inputs [get_ports {ring_in_* test_mode scan_in_aon}]
+set ring_outputs [get_ports {ring_out_* pwr_sw_enable scan_out_aon}]
+set_input_delay {*}$ring -max 4000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 4000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# ASYNCHRONOUS INPUTS
+# rst_n, ring_rst_n and pwr_sw_good have no clock outside. Each enters a two-flop synchronizer, so its
+# only timing need is to reach the first stage within 1000 ps, whatever the phase. The input delay of
+# 350 ps only gives the port a clock for the timer, and it counts against that bound.
+set_input_delay {*}$fabric -max 350 [get_ports rst_n]
+set_input_delay {*}$fabric -min 0 [get_ports rst_n]
+set_input_delay {*}$ring -max 350 [get_ports {ring_rst_n pwr_sw_good}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_rst_n pwr_sw_good}]
+
+# Fabric reset into its clk synchronizer, sampled at any phase.
+set rst_sync [get_pins u_fabric_reset/u_rst_sync/first_stage*/D]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $rst_sync
+# A synchronizer's first stage has no hold requirement against an asynchronous source.
+set_false_path -hold -from [get_ports rst_n] -to $rst_sync
+
+# Ring reset into its ring_clk synchronizer, sampled at any phase.
+set ring_rst_sync [get_pins u_aon/u_ring_rst_sync/first_stage*/D]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_rst_sync
+# A synchronizer's first stage has no hold requirement against an asynchronous source.
+set_false_path -hold -from [get_ports ring_rst_n] -to $ring_rst_sync
+
+# Regulator power-good into its ring_clk synchronizer, sampled at any phase.
+set good_sync [get_pins u_aon/u_good_sync/first_stage*/D]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports pwr_sw_good] -to $good_sync
+# A synchronizer's first stage has no hold requirement against an asynchronous source.
+set_false_path -hold -from [get_ports pwr_sw_good] -to $good_sync
+
+# CROSSINGS FROM RING_CLK TO CLK
+# clk and ring_clk are asynchronous. The tap mask and its strobe are the crossings that stay live in
+# this mode. Each is bounded from the launching register, with no clock latency counted, and the
+# clocks are not grouped, so that any other path between them stays timed and shows up.
+set tap_mask [get_pins u_aon/u_ring_stage/tap_mask*/CLK]
+set mask_strobe [get_pins u_aon/mask_strobe*/CLK]
+
+# Tap mask strobe into its clk synchronizer in the west strip.
+set strobe_sync [get_pins u_fabric_reset/u_strobe_sync/first_stage*/D]
+set_max_delay 1000 -ignore_clock_latency -from $mask_strobe -to $strobe_sync
+# A synchronizer's first stage has no hold requirement against an asynchronous source.
+set_false_path -hold -from $mask_strobe -to $strobe_sync
+
+# TAP_MASK into the shadow register. TAP_MASK changes only at a ring edge, and every ring edge flips the
+# strobe. The shadow loads at the third clk edge after the strobe reaches its synchronizer, at least two
+# clk periods after the ring edge, so a bound of 1000 ps on the mask leaves ample margin.
+set mask_shadow [get_pins u_fabric_reset/mask_shadow*/D]
+set_max_delay 1000 -ignore_clock_latency -from $tap_mask -to $mask_shadow
+# The mask's next change comes a ring period later, so it cannot race the shadow's capture.
+set_false_path -hold -from $tap_mask -to $mask_shadow
