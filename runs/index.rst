@@ -53,3 +53,14 @@ record says so.
      - 4,540
      - ddbb1f3
      - :doc:`t1_tile_placement`
+   * - S1
+     - top
+     - detailed placement
+     - +136.6 (tiles untimed)
+     - 0
+     - +5.4 (ideal clock)
+     - 0 (estimate)
+     -
+     - 988 synthesized, tiles excluded
+     - 18c6108
+     - :doc:`s1_section_placement`

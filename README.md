@@ -25,7 +25,9 @@ The placed tile (run T1): each colour is one hop's stripe, west to east.
 | tile outline | 1.2:1 | 96.336 x 80.460 um die (1.197) | T1, ddbb1f3 |
 | tile straps | at most 10% of M5 and M6 tracks | M5 8.1%, M6 7.4% | T1, ddbb1f3 |
 | SLVT share | at most 32% of cells | 0% (RVT only) | T1, ddbb1f3 |
-| channels between tiles | at most 10 um | not measured yet | |
+| channels between tiles | at most 10 um | 4.032 um | S1, 18c6108 |
+| top cells | about 10,000 | 6,912 synthesized, 14,881 placed (port buffers and repair) | S1, 18c6108 |
+| top placement | legal, always-on cells in their strip | legal; every PD_AON cell on VDD_AON in its fence | S1, 18c6108 |
 | static IR drop | 3% at 1.25 times peak power | not measured yet | |
 | hold buffers | under 8% of cell area | not measured yet (no clock tree) | |
 
@@ -40,7 +42,9 @@ Closed:
   table (`doc/design_review.rst`);
 - RTL of the tile and the section, UPF, reference model and testbench;
 - tile constraints and the tile flow through placement, with its floorplan
-  check.
+  check;
+- top constraints and the top flow through placement, on an abstract of the
+  placed tile.
 
 Open (see `signoff/pending`):
 - scan chain stitching, clock trees, routing, GDS and views at both levels;
