@@ -6,6 +6,7 @@ export FLOW_HOME
 
 include flow/tile.mk
 -include flow/section.mk
+include tests/four_state.mk
 
 .PHONY: all lock bench function-tile function-section early-tile early-section ci
 

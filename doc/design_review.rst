@@ -46,7 +46,7 @@ covers it. Rows S1 to S3 come from a second reading of the plan.
      - Operand valid bits are ungated flops with reset. Only operand data is
        gated and holds.
      - bench run that resets right after reads at every hop; four-state reset
-       simulation (not built yet)
+       simulation on the RTL and the synthesized netlists
    * - R4
      - The sequencer looked at ``pwr_sw_good`` only during power-up. With a
        lagging power-good a quick off-on request released the clamps onto a
@@ -57,7 +57,8 @@ covers it. Rows S1 to S3 come from a second reading of the plan.
        power-good, and power-good falling while the rail is requested applies
        the clamps and the reset at once.
      - bench runs with a lagging regulator model, an off-on request inside
-       the lag and an unrequested power-good drop
+       the lag and an unrequested power-good drop; the four-state power-lag
+       simulation
    * - R5
      - Clamps closed before the ``PD_SW`` reset and asynchronously to
        ``clk``. A power-down or ``ring_rst_n`` in mid-traffic could pull

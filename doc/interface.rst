@@ -377,7 +377,11 @@ Clamps
 
 Every ``wb_out_data`` and ``wb_out_valid`` bit passes an AND2 on ``VDD_AON``
 whose other input is the inverted clamp enable. With the clamps applied the
-west edge shows zero data with valid low, whatever ``VDD_SW`` does. No other
+west edge shows zero data with valid low, whatever ``VDD_SW`` does. When the
+rail drops without a request, the clamps close only once the synchronized
+power-good has fallen, so ``wb_out`` is unknown for up to 14 ring cycles
+(the regulator's 12 and the synchronizer's 2). The memory must ignore
+``wb_out`` while ``pwr_sw_good`` is low. No other
 ``PD_SW`` signal enters the always-on strip.
 
 Resets

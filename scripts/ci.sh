@@ -8,6 +8,7 @@ steps=(
   lock
   function-tile
   function-section
+  four-state
   tile-place
   tile-check-floorplan
   tile-check-floorplan-test

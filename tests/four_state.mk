@@ -1,0 +1,92 @@
+FOUR_STATE_BUILD := $(abspath build/four_state)
+FOUR_STATE_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+FOUR_STATE_BENCH := tests/four_state/srf_regulator_model.sv tests/four_state/srf_four_state_tb.sv
+
+# What is simulated: the RTL by default, a netlist with its own file list and force list.
+FOUR_STATE_VARIANT ?= rtl
+FOUR_STATE_FILES ?= tests/four_state/rtl.f
+FOUR_STATE_FORCES ?= tests/four_state/pd_sw_rtl.list
+FOUR_STATE_SECTION_NETLIST ?= $(abspath build/srf_section/results/asap7/srf_section/base/1_2_yosys.v)
+FOUR_STATE_TILE_NETLIST ?= $(abspath build/srf_tile/results/asap7/srf_tile/base/1_2_yosys.v)
+export FOUR_STATE_SECTION_NETLIST FOUR_STATE_TILE_NETLIST
+
+FOUR_STATE_RUN = $(FOUR_STATE_BUILD)/$(FOUR_STATE_VARIANT)
+FOUR_STATE_CASES = $(FOUR_STATE_BUILD)/cases
+
+.PHONY: four-state sim-reset sim-power-down sim-reset-synth sim-power-down-synth sim-reset-bad \
+	sim-power-down-bad four-state-clean
+
+four-state: sim-reset sim-power-down sim-reset-bad sim-power-down-bad
+
+# BUILD
+# $(1) run folder, $(2) checkout whose rtl/ is read, $(3) bench name, $(4) extra options
+# Icarus reads the paths inside rtl/files.f from its working folder, so it runs in the checkout.
+define four_state_compile
+	mkdir -p $(1)
+	cd $(2) && SOURCE_ROOT=$(2) ASAP7_CELLS=$(FOUR_STATE_CELLS) iverilog -g2012 -I $(1) $(4) -o $(1)/$(3).vvp \
+		-c $(abspath $(FOUR_STATE_FILES)) $(abspath $(FOUR_STATE_BENCH)) > $(1)/$(3)_compile.log 2>&1 \
+		|| { grep -v "Timing checks are not supported" $(1)/$(3)_compile.log; exit 1; }
+endef
+
+define four_state_forces
+	mkdir -p $(1)
+	awk -v mode=force -v list_name=$(FOUR_STATE_FORCES) -f tests/four_state/force_list.awk \
+		$(FOUR_STATE_FORCES) > $(1)/pd_sw_force.svh
+	awk -v mode=release -v list_name=$(FOUR_STATE_FORCES) -f tests/four_state/force_list.awk \
+		$(FOUR_STATE_FORCES) > $(1)/pd_sw_release.svh
+endef
+
+# $(1) run folder, $(2) bench name, $(3) test, $(4) title in the result line
+define four_state_run
+	vvp -n $(1)/$(2).vvp +test=$(3) > $(1)/$(3).log 2>&1 \
+		|| { grep -E "^(FIRST UNKNOWN|ERROR)|FAIL" $(1)/$(3).log | head -30; exit 1; }
+	grep "^FOUR-STATE $(4) PASS" $(1)/$(3).log
+endef
+
+# SIMULATIONS
+sim-reset:
+	$(call four_state_compile,$(FOUR_STATE_RUN),$(CURDIR),reset,)
+	$(call four_state_run,$(FOUR_STATE_RUN),reset,reset,RESET)
+
+# The power-down simulation runs as two, each well under a minute: a requested power-down and
+# power-up, then a power-down cancelled within the power-good lag followed by a rail lost without
+# a request.
+sim-power-down:
+	$(call four_state_forces,$(FOUR_STATE_RUN))
+	$(call four_state_compile,$(FOUR_STATE_RUN),$(CURDIR),power_down,-DPOWER_FORCES)
+	$(call four_state_run,$(FOUR_STATE_RUN),power_down,power_down,POWER-DOWN)
+	$(call four_state_run,$(FOUR_STATE_RUN),power_down,power_lag,POWER-LAG)
+
+# The synthesized netlists keep the instance hierarchy, so the force list names instance outputs.
+sim-reset-synth sim-power-down-synth: sim-%-synth:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-$* FOUR_STATE_VARIANT=synth FOUR_STATE_FILES=tests/four_state/netlist.f \
+		FOUR_STATE_FORCES=tests/four_state/pd_sw_synth.list
+
+# EXPECTED FAILURES
+# Each case patches a copy of rtl/ and must fail with the named signal.
+sim-reset-bad:
+	rm -rf $(FOUR_STATE_CASES)/unreset_output_data
+	mkdir -p $(FOUR_STATE_CASES)/unreset_output_data
+	cp -r rtl $(FOUR_STATE_CASES)/unreset_output_data/
+	patch -p1 -s -d $(FOUR_STATE_CASES)/unreset_output_data < tests/cases/four_state_unreset_output_data.patch
+	$(call four_state_compile,$(FOUR_STATE_CASES)/unreset_output_data,$(FOUR_STATE_CASES)/unreset_output_data,reset,)
+	! vvp -n $(FOUR_STATE_CASES)/unreset_output_data/reset.vvp +test=reset \
+		> $(FOUR_STATE_CASES)/unreset_output_data/reset.log 2>&1
+	grep "^FIRST UNKNOWN eb_out_data\[" $(FOUR_STATE_CASES)/unreset_output_data/reset.log
+	grep -q "FOUR-STATE RESET FAIL" $(FOUR_STATE_CASES)/unreset_output_data/reset.log
+
+sim-power-down-bad:
+	rm -rf $(FOUR_STATE_CASES)/missing_clamp
+	mkdir -p $(FOUR_STATE_CASES)/missing_clamp
+	cp -r rtl $(FOUR_STATE_CASES)/missing_clamp/
+	patch -p1 -s -d $(FOUR_STATE_CASES)/missing_clamp < tests/cases/four_state_missing_clamp.patch
+	$(call four_state_forces,$(FOUR_STATE_CASES)/missing_clamp)
+	$(call four_state_compile,$(FOUR_STATE_CASES)/missing_clamp,$(FOUR_STATE_CASES)/missing_clamp,power_down,-DPOWER_FORCES)
+	! vvp -n $(FOUR_STATE_CASES)/missing_clamp/power_down.vvp +test=power_down \
+		> $(FOUR_STATE_CASES)/missing_clamp/power_down.log 2>&1
+	grep -m 1 "^ERROR wb_out_data\[37\] is x with the clamps applied at .* and VDD_SW off" \
+		$(FOUR_STATE_CASES)/missing_clamp/power_down.log
+	grep -q "FOUR-STATE POWER-DOWN FAIL" $(FOUR_STATE_CASES)/missing_clamp/power_down.log
+
+four-state-clean:
+	rm -rf $(FOUR_STATE_BUILD)
