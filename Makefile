@@ -33,3 +33,20 @@ early-section: section-synth
 # Each step's log is in build/ci; the last line counts the steps that passed and failed.
 ci:
 	scripts/ci.sh
+
+# PROJECT TARGETS
+# SLVT share and hold buffer share of a level's final database.
+TARGET_TILE_DB = $(TILE_RESULTS)/6_final.odb
+
+targets-tile:
+	TARGET_DB=$(TARGET_TILE_DB) openroad -exit -no_init -no_splash -threads 4 scripts/check_targets.tcl
+
+# The check must refuse a tile with half its cells on SLVT and an eighth named as hold buffers.
+targets-test:
+	mkdir -p build/targets
+	TARGET_DB=$(TARGET_TILE_DB) TARGET_BAD=$(abspath build/targets/vt_and_hold.odb) \
+		openroad -exit -no_init -no_splash -threads 4 tests/cases/vt_and_hold.tcl > build/targets/vt_and_hold.log 2>&1
+	! TARGET_DB=build/targets/vt_and_hold.odb openroad -exit -no_init -no_splash -threads 4 \
+		scripts/check_targets.tcl > build/targets/vt_and_hold_check.log 2>&1
+	grep -q "^FAIL  SLVT cells" build/targets/vt_and_hold_check.log
+	grep -q "^FAIL  hold buffers" build/targets/vt_and_hold_check.log
