@@ -64,3 +64,14 @@ record says so.
      - 988 synthesized, tiles excluded
      - 18c6108
      - :doc:`s1_section_placement`
+   * - T2
+     - tile
+     - GDS, whole sign-off run
+     - +50.1
+     - 0
+     - -1.0 (one endpoint)
+     - 0
+     - 0
+     - 3,990
+     - this record's commit
+     - :doc:`t2_tile_signoff`

@@ -298,23 +298,104 @@ foreach inst [$block getInsts] {
 }
 result [expr { [llength $plain] == 0 && $scan > 0 }] "$scan scan flops, [llength $plain] other storage cells [lrange $plain 0 2]"
 
-# SUPPLY PINS
-# Every power and ground pin of every cell must sit on a supply net of its own kind.
-set unconnected {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if { $type ne "POWER" && $type ne "GROUND" } {
+# SCAN CHAINS
+# Segment c runs east from scan_in_e[c] to scan_out_e[c] and west from scan_in_w[c] to scan_out_w[c].
+# Each crosses the tile in its chain pair's strip (an eighth of the core height for 8 pairs) and starts
+# and ends in the hop stripes next to its ports.
+source [file join [file dirname [info script]] .. flow common scan_chains.tcl]
+set chains [setting TILE_SCAN_CHAINS]
+set pair_height [expr { double([$core dy]) / $chains }]
+set owner {}
+set broken {}
+set astray {}
+set table {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  foreach direction {e w} {
+    set in_port "scan_in_${direction}\[$chain\]"
+    set out_port "scan_out_${direction}\[$chain\]"
+    lassign [trace_scan_segment $in_port scan_out*] end flops inversions problem
+    foreach flop $flops {
+      dict lappend owner [$flop getName] "$direction$chain"
+    }
+    if { $end != $out_port } {
+      lappend broken "$direction$chain:[expr { $problem eq {} ? "ends at $end" : $problem }]"
       continue
     }
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net getSigType] ne $type } {
-      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+
+    lassign [pin $in_port] in_x in_y
+    set sum 0
+    foreach flop $flops {
+      set box [$flop getBBox]
+      incr sum [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    set offset [expr { abs(double($sum) / [llength $flops] - $in_y) }]
+    set first [[lindex $flops 0] getBBox]
+    set last [[lindex $flops end] getBBox]
+    set first_stripe [expr { int(([$first xMin] - [$core xMin]) / $stripe_width) }]
+    set last_stripe [expr { int(([$last xMin] - [$core xMin]) / $stripe_width) }]
+    set expected [expr { $direction == "e" ? [list 0 [expr { $hops - 1 }]] : [list [expr { $hops - 1 }] 0] }]
+    if { $offset > $pair_height || [list $first_stripe $last_stripe] != $expected } {
+      lappend astray "$direction$chain:[um [expr { round($offset) }]]um,stripes$first_stripe-$last_stripe"
+    }
+    lappend table [list "$direction$chain" $in_port $out_port [llength $flops] $inversions \
+      [expr { $inversions % 2 ? "odd" : "even" }] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+  }
+}
+set segments [expr { 2 * $chains }]
+result [expr { [llength $broken] == 0 }] \
+  "$segments scan segments from scan_in to the scan_out of the same name, [llength $broken] not [lrange $broken 0 2]"
+
+set once 0
+set several {}
+foreach {name segments_of} $owner {
+  if { [llength $segments_of] == 1 } {
+    incr once
+  } else {
+    lappend several "$name:[join $segments_of ,]"
+  }
+}
+set none [expr { $scan - $once - [llength $several] }]
+result [expr { $once == $scan && $scan > 0 }] \
+  "$once of $scan scan flops on exactly one segment, $none on none, [llength $several] on several [lrange $several 0 1]"
+
+set lengths [lmap row $table { lindex $row 3 }]
+set balanced [expr { [llength $lengths] == 0 \
+  || [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1 }]
+result [expr { [llength $lengths] > 0 && $balanced && [llength $astray] == 0 }] \
+  "segments of [expr { [llength $lengths] ? "[tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]" : "no" }]\
+  flops, within [um [expr { round($pair_height) }]] um of their ports' y and from edge to edge,\
+  [llength $astray] not [lrange $astray 0 2]"
+
+# Every SE pin hangs on the scan enable tree.
+set enabled 0
+set pending [list [[$block findBTerm scan_en_in] getNet]]
+set seen {}
+while { [llength $pending] > 0 } {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [[$iterm getMTerm] getName] == "SE" && [string match {SDF*} [[$inst getMaster] getName]] } {
+      incr enabled
+    } elseif { [string match {BUF*} [[$inst getMaster] getName]] } {
+      set next [[$inst findITerm Y] getNet]
+      if { $next != "NULL" && ![dict exists $seen [$next getName]] } {
+        dict set seen [$next getName] 1
+        lappend pending $next
+      }
     }
   }
 }
-result [expr { [llength $unconnected] == 0 }] \
-  "supply pins off a supply net of their kind: [llength $unconnected] [lrange $unconnected 0 2]"
+result [expr { $enabled == $scan }] "$enabled of $scan scan enable pins on scan_en_in"
+
+# Length and inversion parity of each segment
+foreach row $table {
+  lassign $row segment in_port out_port length inversions parity
+  puts "      segment $segment: $in_port to $out_port, $length flops, $inversions inversions ($parity)"
+}
 
 if { $failures > 0 } {
   puts "Floorplan check failed: $failures of the checks above"

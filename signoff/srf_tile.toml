@@ -60,3 +60,10 @@ input_ns = [0.0, 0.40]
 output_ns = [0.0, 0.50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en_in = 0 }
+ports = ["scan_in_e*", "scan_in_w*", "scan_out_e*", "scan_out_w*"]
+stage = "layout"
+reason = "flops are swapped for scan flops at the floorplan and the chains stitched after global placement"

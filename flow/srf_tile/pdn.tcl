@@ -7,8 +7,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD_SW -ground VSS
 
 # GRID
-# The M6 straps are the tile's supply pins, and the top lands its M7 straps on them.
-define_pdn_grid -name tile -voltage_domains CORE -pins {M6}
+# The M5 and M6 straps are the tile's supply pins. The top lands its M7 straps on the M6 ones.
+define_pdn_grid -name tile -voltage_domains CORE -pins {M5 M6}
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 foreach layer {M5 M6} {
