@@ -17,39 +17,50 @@ The placed tile (run T1): each colour is one hop's stripe, west to east.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | tile placed: WNS +84.9 ps, TNS 0 | T1, ddbb1f3 |
-| bandwidth each way | 512 bits per cycle | 512 and 512 | bench workload, 6195c00 |
-| latency, edge to edge | at most 35 cycles, equal for every stream | 34 max, 34 min | bench workload, 6195c00 |
-| tile cells | about 26,000 | 26,646 synthesized, 28,169 placed | T1, ddbb1f3 |
-| tile utilization | 50% | 50.1% at the floorplan, 52.1% placed | T1, ddbb1f3 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | tile routed: setup +50.1 ps; hold -1.0 ps on one endpoint at FF | T2, 9c60c12 |
+| bandwidth each way | 512 bits per cycle | 512 and 512 | bench workload, 9c60c12 |
+| latency, edge to edge | at most 35 cycles, equal for every stream | 34 max, 34 min | bench workload, 9c60c12 |
+| tile cells | about 26,000 | 26,646 synthesized, 29,975 placed and routed | T2, 9c60c12 |
+| tile utilization | 50% | 50.1% at the floorplan, 54.5% routed (cells and taps over the core) | T2, 9c60c12 |
 | tile outline | 1.2:1 | 96.336 x 80.460 um die (1.197) | T1, ddbb1f3 |
-| tile straps | at most 10% of M5 and M6 tracks | M5 8.1%, M6 7.4% | T1, ddbb1f3 |
-| SLVT share | at most 32% of cells | 0% (RVT only) | T1, ddbb1f3 |
+| tile straps | at most 10% of M5 and M6 tracks | M5 8.1%, M6 7.4% (T1 geometry) | T1, ddbb1f3 |
+| SLVT share | at most 32% of cells | 0% (RVT only) | T2, 9c60c12 |
+| hold buffers | under 8% of cell area | 2.67% in the tile; top not built | T2, 9c60c12 |
+| clock skew in the tile | hop registers within 15 ps of the mean | 28 ps tile skew (max to min), 238 ps insertion at SS | T2, 9c60c12 |
 | channels between tiles | at most 10 um | 4.032 um | S1, 18c6108 |
 | top cells | about 10,000 | 6,912 synthesized, 14,881 placed (port buffers and repair) | S1, 18c6108 |
 | top placement | legal, always-on cells in their strip | legal; every PD_AON cell on VDD_AON in its fence | S1, 18c6108 |
-| static IR drop | 3% at 1.25 times peak power | not measured yet | |
-| hold buffers | under 8% of cell area | not measured yet (no clock tree) | |
+| static IR drop, tile share | 0.6% of each rail | VDD_SW 0.957%, VSS 1.136% (missed) | T2, 9c60c12 |
+| static IR drop, top share | 1.8% of each rail | not measured (top not routed) | |
+| four-state power-down simulation | clamped outputs zero, ring intact, restart | passes on RTL and synthesized netlists | 173ca7d |
 
-The design is not signed off. Sign-off has run only its function checks
-(lock, design, bench, mutants) and its early constraint checks; nothing is
-routed yet.
+The design is not signed off. The tile has had one whole sign-off run (T2),
+which passed every check but IR drop and one hold endpoint; the top has had
+only the function checks and the early constraint checks, and is placed but
+not routed.
 
 ## Status
 
 Closed:
-- specification (`doc/interface.rst`), plan (`doc/plan.rst`) and review
-  table (`doc/design_review.rst`);
-- RTL of the tile and the section, UPF, reference model and testbench;
-- tile constraints and the tile flow through placement, with its floorplan
-  check;
+- specification (`doc/interface.rst`), plan (`doc/plan.rst`), review
+  table (`doc/design_review.rst`) and integration notes
+  (`doc/integration.rst`);
+- RTL of the tile and the section, UPF, reference model and testbench
+  (bench, coverage and mutants pass at both levels);
+- tile constraints and the tile flow through GDS and views, with its
+  floorplan and chain check;
 - top constraints and the top flow through placement, on an abstract of the
-  placed tile.
+  tile;
+- four-state reset and power-down simulations on RTL and synthesized
+  netlists.
 
 Open (see `signoff/pending`):
-- scan chain stitching, clock trees, routing, GDS and views at both levels;
-- full sign-off runs, the four-state power-down simulation, flat timing and
-  the project's own scripts for skew, channels, SLVT and hold buffers.
+- the tile's IR drop (straps respaced, not yet measured) and one hold
+  endpoint;
+- the top's scan stitching, clock trunk, routing, GDS and whole sign-off run;
+- the scan shift simulation, flat timing across the hierarchy, clock skew
+  across tile boundaries, and the published insertion delay;
+- RTL freeze.
 
 ## Tools
 
@@ -62,8 +73,11 @@ ships.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's function checks at both levels, the tile through placement with its floorplan check, and sign-off's early checks at both levels |
+| `make ci` | the test command: sign-off's function checks (lock, design, bench, mutants) at both levels, the four-state simulations on RTL, the tile through placement with its floorplan check and its bad inputs, the top's synthesis, and sign-off's early checks at both levels |
 | `make tile-place` | tile synthesis, floorplan and placement into `build/srf_tile` |
+| `make tile-views`, `make tile-signoff` | the tile through routing and its views, and its whole sign-off run |
+| `make four-state` | the four-state reset and power-down simulations on the RTL, with their bad inputs |
+| `make targets-tile` | SLVT and hold buffer share of the routed tile |
 | `make section-place` | top synthesis, floorplan and placement into `build/srf_section` |
 | `make tile-image`, `make section-image` | layout pictures of the placed levels |
 
