@@ -397,6 +397,24 @@ foreach row $table {
   puts "      segment $segment: $in_port to $out_port, $length flops, $inversions inversions ($parity)"
 }
 
+# SUPPLY PINS
+# Every power and ground pin of every cell must sit on a supply net of its own kind.
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { $type ne "POWER" && $type ne "GROUND" } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne $type } {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result [expr { [llength $unconnected] == 0 }] \
+  "supply pins off a supply net of their kind: [llength $unconnected] [lrange $unconnected 0 2]"
+
 if { $failures > 0 } {
   puts "Floorplan check failed: $failures of the checks above"
   exit 1
