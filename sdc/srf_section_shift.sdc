@@ -3,6 +3,10 @@
 # forces its PD_SW reset off and the clamps released, so those two crossings carry constants here.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+# The tiles pass the enable from scan_en_in to scan_en_out through buffers, which their timing model
+# carries as an arc with no function, so the constant stops at each tile. It is restated at their
+# outputs for the next tile and for the east strip and north registers, which take the daisy chain.
+set_case_analysis 1 [get_pins u_tile_*/scan_en_out]
 
 # CLOCKS
 create_clock -name clk -period 10000 [get_ports clk]
@@ -28,8 +32,8 @@ set ring [at_mean_arrival ring_clk]
 
 # FABRIC PORTS
 set fabric_inputs [get_ports {eb_in_* wb_in_* tap_rd0_en* tap_rd1_en* tap_wr_en* tap_rd0_stream* tap_rd1_stream* \
-  tap_wr_stream* tap_wr_data* scan_en scan_in*}]
-set fabric_outputs [get_ports {eb_out_* wb_out_* tap_rd0_data* tap_rd1_data* tap_rd0_valid* tap_rd1_valid* scan_out*}]
+  tap_wr_stream* tap_wr_data* scan_en scan_in[*]}]
+set fabric_outputs [get_ports {eb_out_* wb_out_* tap_rd0_data* tap_rd1_data* tap_rd0_valid* tap_rd1_valid* scan_out[*]}]
 set_input_delay {*}$fabric -max 4000 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 4000 $fabric_outputs
@@ -46,11 +50,13 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # ASYNCHRONOUS INPUTS
 # rst_n, ring_rst_n and pwr_sw_good have no clock outside. Each enters a two-flop synchronizer, so its
 # only timing need is to reach the first stage within 1000 ps, whatever the phase. The input delay of
-# 350 ps only gives the port a clock for the timer, and it counts against that bound.
-set_input_delay {*}$fabric -max 350 [get_ports rst_n]
-set_input_delay {*}$fabric -min 0 [get_ports rst_n]
-set_input_delay {*}$ring -max 350 [get_ports {ring_rst_n pwr_sw_good}]
-set_input_delay {*}$ring -min 0 [get_ports {ring_rst_n pwr_sw_good}]
+# 350 ps only gives the port a clock for the timer, and it counts against that bound. It is set against
+# the clock's edge, because -ignore_clock_latency leaves a reference pin's latency in the arrival, and
+# with the tree built that alone would take 850 ps of the bound.
+set_input_delay -clock clk -max 350 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 350 [get_ports {ring_rst_n pwr_sw_good}]
+set_input_delay -clock ring_clk -min 0 [get_ports {ring_rst_n pwr_sw_good}]
 
 # Fabric reset into its clk synchronizer, sampled at any phase.
 set rst_sync [get_pins u_fabric_reset/u_rst_sync/first_stage*/D]

@@ -8,21 +8,33 @@ SECTION_BUILD ?= $(PROJECT_ROOT)/build/srf_section
 
 # SOURCES
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell sed -e 's@//.*@@' $(PROJECT_ROOT)/rtl/files.f))
-export SDC_FILE = $(PROJECT_ROOT)/sdc/srf_section_flow.sdc
+export SECTION_SDC_DIR = $(PROJECT_ROOT)/sdc
+export SDC_FILE = $(SECTION_SDC_DIR)/srf_section_flow.sdc
 export SYNTH_HDL_FRONTEND = slang
 
 # TILE MACRO
-# The tile is a black box here. Its abstract comes from the tile's own build.
+# The tile is a black box here. Its LEF is the released view or an abstract from the tile's own
+# build, and the GDS takes the tile's layout once it is released.
 export TILE_LEF ?= $(SECTION_BUILD)/tile/srf_tile.lef
+export TILE_GDS ?=
 export ADDITIONAL_LEFS = $(TILE_LEF)
+ifneq ($(TILE_GDS),)
+export ADDITIONAL_GDS = $(TILE_GDS)
+else
+export GDS_ALLOW_EMPTY = srf_tile
+endif
 export SYNTH_BLACKBOXES = srf_tile
 export SYNTH_CANONICALIZE_TCL = $(SECTION_HOOKS)/synth_blackbox.tcl
 
 # CORNERS
+# The tile's Liberty views join each corner once the tile is released. With its abstract alone the
+# tile has no timing.
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TILE_SLOW_LIB ?=
+export TILE_FAST_LIB ?=
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB)
 export ASAP7_USE_VT = RVT
 
 # SYNTHESIS
@@ -33,6 +45,10 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# SCAN
+# The flops are swapped for scan flops at the end of the floorplan and stitched after global placement.
+export SECTION_SCAN_CHAINS = 8
+
 # FLOORPLAN
 # The strips are sized in the floorplan hook from the tile's outline and the cells and ports of each
 # strip. The channel is a target that the hook raises to the next tile pitch on the pin grid.
@@ -40,6 +56,8 @@ export SECTION_MARGIN = 1.08
 export SECTION_CHANNEL = 4.0
 export SECTION_CHANNEL_MAX = 10.0
 export SECTION_NORTH_ROWS = 15
+# Rows of the west strip below the north strip that hold the fabric reset with the rows above it.
+export SECTION_CONTROL_ROWS = 20
 export SECTION_STRIP_UTILIZATION = 50
 export SECTION_AON_UTILIZATION = 25
 export SECTION_WELL_GAP = 1.08
@@ -49,6 +67,7 @@ export MACRO_ROWS_HALO_Y = 0.27
 export MACRO_PLACE_HALO = 1.08 0.27
 export PRE_FLOORPLAN_TCL = $(SECTION_HOOKS)/floorplan.tcl
 export FOOTPRINT_TCL = $(SECTION_HOOKS)/footprint.tcl
+export POST_FLOORPLAN_TCL = $(SECTION_HOOKS)/swap.tcl
 
 # POWER GRID
 # Bump sites are on a 50 um grid with 16 um pads, which the grid's M8 and M9 straps land under.
@@ -70,6 +89,43 @@ export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(SECTION_HOOKS)/port_buffers.tcl
-export POST_GLOBAL_PLACE_TCL = $(SECTION_HOOKS)/release_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(SECTION_HOOKS)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(SECTION_HOOKS)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SECTION_HOOKS)/place_report.tcl
+
+# CLOCK TREE
+# The clk trunk and its balanced tree are placed by the hook, and the tree builder works only below
+# the end strips' taps. Every clock buffer is the tile tree's own type, so that all branches track the
+# tiles' trees from SS to FF. The delay chains copy the tile's insertion delay for the end strips
+# (with their own trees) and for the north registers (without), in buffers of that type.
+export SECTION_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+export SECTION_CLOCK_TRUNK_BUFFERS = 4
+export SECTION_CLOCK_WEST_DELAY = 1
+export SECTION_CLOCK_EAST_DELAY = 2
+export SECTION_CLOCK_NORTH_DELAY = 9
+export SECTION_RING_CLOCK_LEAVES = 3
+export SECTION_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_R \
+  -root_buf BUFx12f_ASAP7_75t_R -sink_clustering_size 30 -sink_clustering_max_diameter 40
+export PRE_CTS_TCL = $(SECTION_HOOKS)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SECTION_HOOKS)/cts_repair.tcl
+export SECTION_SDC = $(SDC_FILE)
+export SECTION_TILE_INSERTION ?= $(SECTION_BUILD)/tile/insertion.tsv
+
+# TIMING REPAIR
+# Sign-off extracts its own parasitics, so hold is closed with a small margin at FF.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# GLOBAL ROUTE
+# The step's repair runs in the hook, which adopts new always-on buffers before each legalization.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(SECTION_HOOKS)/global_route.tcl
+
+# FINISH
+# The flow's IR analysis knows only one supply and feeds it from every top strap. Sign-off measures
+# the drop on each rail from the bumps' feed points instead.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export PRE_FINAL_REPORT_TCL = $(SECTION_HOOKS)/fill.tcl
+export POST_FINAL_REPORT_TCL = $(SECTION_HOOKS)/final_report.tcl

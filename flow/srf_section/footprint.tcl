@@ -106,5 +106,14 @@ foreach inst $tiles {
   incr index
 }
 
+# The fabric reset and the tap mask shadow stay at the top of the west strip and in the rows above it,
+# beside the north strip that carries their outputs east. Left free, the placer spreads them along the
+# north strip, and the west strip's clock tree then spans a third of the section.
+set x_low [expr { [$core xMin] + int(ceil(double([dbu $west_left] - [$core xMin]) / $site_width)) * $site_width }]
+set x_high [expr { [$core xMin] + int(floor(double([dbu [expr { $tile_x - $::env(MACRO_ROWS_HALO_X) }]] - [$core xMin]) \
+  / $site_width)) * $site_width }]
+make_region WEST_CONTROL INCLUSIVE $x_low [expr { [dbu $north_bottom] - $::env(SECTION_CONTROL_ROWS) * $row_height }] \
+  $x_high [$core yMax] {u_fabric_reset/*}
+
 # PINS
 source [file join [file dirname [info script]] pins.tcl]

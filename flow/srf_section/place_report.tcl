@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] aon.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -105,3 +106,8 @@ if { $placed != $cells } {
   error "[expr { $cells - $placed }] cells lie outside every strip"
 }
 puts "Cells: $cells besides the tiles, all inside the strips"
+
+# SCAN CHAINS
+# The tile's released views carry a table of its segments, which gives each chain's parity.
+scan_report $::env(SECTION_SCAN_CHAINS) [file join $::env(REPORTS_DIR) scan_chains.tsv] \
+  [file join [file dirname $::env(TILE_LEF)] srf_tile_chains.tsv]

@@ -3,18 +3,19 @@ source [file join [file dirname [info script]] aon.tcl]
 set block [ord::get_db_block]
 set buffer_cell BUFx2_ASAP7_75t_R
 
-# The buffer next to a port: the one load of an input's net, or the driver of an output's net.
+# The buffer next to a port: the driver of an output's net, or the first load of an input's net when
+# every load is a buffer. scan_en has two, one for the switched domain and one for the always-on chain.
 proc port_buffer { bterm } {
-  set net [$bterm getNet]
-  set iterms [$net getITerms]
-  if { [llength $iterms] != 1 } {
+  set iterms [[$bterm getNet] getITerms]
+  if { [llength $iterms] == 0 || ([$bterm getIoType] != "INPUT" && [llength $iterms] != 1) } {
     return ""
   }
-  set inst [[lindex $iterms 0] getInst]
-  if { ![string match BUF* [[$inst getMaster] getName]] } {
-    return ""
+  foreach iterm $iterms {
+    if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      return ""
+    }
   }
-  return $inst
+  return [[lindex $iterms 0] getInst]
 }
 
 # PORT BUFFERS
@@ -54,5 +55,13 @@ foreach bterm $ports {
   }
   lappend buffers [$inst getName]
 }
+set port_count [llength $buffers]
+
+# The scan enable buffers from the scan swap are held the same way.
+foreach name {aon_scan_enable scan_enable_west} {
+  if { [$block findInst $name] != "NULL" } {
+    lappend buffers $name
+  }
+}
 set_dont_touch [get_cells $buffers]
-puts "Port buffers: [llength $buffers], $added of them on inputs that buffer_ports leaves out"
+puts "Port buffers: $port_count, $added of them on inputs that buffer_ports leaves out"

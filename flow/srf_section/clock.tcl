@@ -1,0 +1,239 @@
+source [file join [file dirname [info script]] aon.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set buffer_master [[ord::get_db] findMaster $::env(SECTION_CLOCK_BUFFER)]
+
+# CLOCK WIRES
+# The platform estimates clock wires at 51 ohm/um, which fits no layer here. The tile's own tree is
+# estimated as M5, and the top's the same way, so that the two compare.
+set_wire_rc -clock -layer M5
+
+proc clock_dbu { microns } {
+  return [expr { round($microns * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+# A buffer centred on x, y that drives a new net of its own name, with its input on input_net.
+proc clock_buffer { name x y input_net } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(SECTION_CLOCK_BUFFER)]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr { round($x - [$master getWidth] / 2.0) }] [expr { round($y - [$master getHeight] / 2.0) }]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# A row of count buffers from x_start to x_end, each driving the next. Returns the last net.
+proc clock_chain { prefix count x_start x_end y input_net } {
+  set net $input_net
+  for {set index 0} {$index < $count} {incr index} {
+    set x [expr { $count == 1 ? $x_start : $x_start + ($x_end - $x_start) * $index / ($count - 1) }]
+    set net [clock_buffer ${prefix}_$index $x $y $net]
+  }
+  return $net
+}
+
+proc clock_move { iterms net } {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# TILES AND STRIPS
+set tiles {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "srf_tile" } {
+    lappend tiles $inst
+  }
+}
+set tiles [lsort -command {apply {{a b} { expr { [lindex [$a getLocation] 0] - [lindex [$b getLocation] 0] } }}} $tiles]
+set tile_count [llength $tiles]
+set pitch [expr { [lindex [[lindex $tiles 1] getLocation] 0] - [lindex [[lindex $tiles 0] getLocation] 0] }]
+set centre [expr { ([[[lindex $tiles 0] getBBox] xMin] + [[[lindex $tiles end] getBBox] xMax]) / 2 }]
+if { $tile_count != 8 } {
+  error "the clock tree is laid out for 8 tiles, not $tile_count"
+}
+
+# Clock pins of the tiles, at the centre of their north edges.
+set tile_pins {}
+foreach inst $tiles {
+  set box [[$inst findITerm clk] getBBox]
+  lappend tile_pins [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [$box yMax]]
+}
+
+# The north strip is the rows above the tiles. Its buffers sit on the row of the clk port, and the
+# leaf buffers on the third row, clear of the per-tile register regions.
+set north_bottom [$core yMax]
+foreach row [$block getRows] {
+  if { [string match ROW_NORTH_* [$row getName]] } {
+    set north_bottom [expr { min($north_bottom, [[$row getBBox] yMin]) }]
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set clock_port [$block findBTerm clk]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set trunk_y [expr { ([$port_box yMin] + [$port_box yMax]) / 2 }]
+set leaf_y [expr { $north_bottom + 2.5 * $row_height }]
+set aon_box [lindex [[aon_region] getBoundaries] 0]
+set north_west [$core xMax]
+foreach row [$block getRows] {
+  if { [string match ROW_NORTH_* [$row getName]] } {
+    set north_west [expr { min($north_west, [[$row getBBox] xMin]) }]
+  }
+}
+
+# SINKS
+# Every load of clk moves to its branch: the tiles' pins to their leaves, the west and east strips to
+# their taps, and the north registers above each tile to that tile's north tap.
+set clock_net [$block findNet clk]
+set sinks [dict create west {} east {} tile {}]
+foreach iterm [$clock_net getITerms] {
+  set name [[$iterm getInst] getName]
+  if { [[[$iterm getInst] getMaster] getName] == "srf_tile" } {
+    continue
+  } elseif { [string match u_edge_west/* $name] || [string match u_fabric_reset/* $name] } {
+    dict lappend sinks west $iterm
+  } elseif { [string match u_edge_east/* $name] } {
+    dict lappend sinks east $iterm
+  } elseif { [regexp {^gen_north\\?\[(\d+)\\?\]} $name -> tile] } {
+    dict lappend sinks north_$tile $iterm
+  } else {
+    error "clock load $name/[[$iterm getMTerm] getName] lies in no strip"
+  }
+}
+
+# TRUNK
+# From the west port along the north strip to its middle, over the tiles' centre. The first buffer
+# stands at the first site east of PD_AON and serves as the port's buffer.
+set trunk_count $::env(SECTION_CLOCK_TRUNK_BUFFERS)
+set net [clock_chain clk_trunk $trunk_count [expr { $north_west + [$buffer_master getWidth] }] \
+  [expr { $centre - ($centre - $north_west) / $trunk_count }] $trunk_y $clock_net]
+set root [clock_buffer clk_root $centre $trunk_y $net]
+
+# BALANCED TREE
+# The root drives a repeater 100 um each way, which drives the first branch point two tile pitches
+# from the centre. Each branch point drives two children half its span away: then one pitch, then
+# half a pitch, which is the centre of a tile. So every tile's leaf is four buffers and the same
+# length of wire from the root.
+set branch_nets {}
+foreach side {-1 1} name {west east} {
+  set repeater [clock_buffer clk_repeater_$name [expr { $centre + $side * $pitch }] $trunk_y $root]
+  lappend branch_nets [list [expr { $centre + 2 * $side * $pitch }] $repeater]
+}
+set level 1
+foreach span [list $pitch [expr { $pitch / 2 }]] {
+  set children {}
+  set index 0
+  foreach branch $branch_nets {
+    lassign $branch x input
+    set net [clock_buffer clk_branch_${level}_$index $x $trunk_y $input]
+    lappend children [list [expr { $x - $span }] $net] [list [expr { $x + $span }] $net]
+    incr index
+  }
+  set branch_nets $children
+  incr level
+}
+
+# LEAVES
+# One leaf buffer straight above each tile's clk pin. The end strips' leaves sit beside the outer
+# tiles' leaves on the same branch net, so that their input wires match.
+set leaf_nets {}
+foreach branch $branch_nets pin $tile_pins inst $tiles {
+  regexp {(\d+)$} [$inst getName] -> index
+  lassign $branch x input
+  lassign $pin pin_x pin_y
+  if { abs($x - $pin_x) > $dbu } {
+    error "branch at [expr { double($x) / $dbu }] um misses the clk pin of [$inst getName]"
+  }
+  set leaf [clock_buffer clk_leaf_$index $pin_x $leaf_y $input]
+  clock_move [list [$inst findITerm clk]] $leaf
+  lappend leaf_nets $leaf
+}
+set west_input [lindex [lindex $branch_nets 0] 1]
+set east_input [lindex [lindex $branch_nets end] 1]
+set west_x [lindex [lindex $tile_pins 0] 0]
+set east_x [lindex [lindex $tile_pins end] 0]
+set west_leaf [clock_buffer clk_leaf_west [expr { $west_x - [$buffer_master getWidth] * 2 }] $leaf_y $west_input]
+set east_leaf [clock_buffer clk_leaf_east [expr { $east_x + [$buffer_master getWidth] * 2 }] $leaf_y $east_input]
+
+# STRIP DELAYS
+# The end strips and the north registers sit beside tile registers, so their clock copies the tile's
+# insertion delay: a chain of the tree's buffer type from the leaf, then for the end strips a tree
+# that the tree builder balances. The chain lengths are set from the tile's database.
+set tile_box [[lindex $tiles 0] getBBox]
+set west_tap [clock_chain clk_delay_west $::env(SECTION_CLOCK_WEST_DELAY) [expr { $west_x - [$buffer_master getWidth] * 4 }] \
+  [expr { ($north_west + [$tile_box xMin]) / 2 }] $leaf_y $west_leaf]
+set east_right [$core xMax]
+set east_tap [clock_chain clk_delay_east $::env(SECTION_CLOCK_EAST_DELAY) [expr { $east_x + [$buffer_master getWidth] * 4 }] \
+  [expr { ([[[lindex $tiles end] getBBox] xMax] + $east_right) / 2 }] $leaf_y $east_leaf]
+clock_move [dict get $sinks west] $west_tap
+clock_move [dict get $sinks east] $east_tap
+$west_tap rename clk_tap_west
+$east_tap rename clk_tap_east
+
+foreach leaf $leaf_nets pin $tile_pins inst $tiles {
+  regexp {(\d+)$} [$inst getName] -> index
+  set pin_x [lindex $pin 0]
+  set step [expr { [$buffer_master getWidth] * 2 }]
+  set tap [clock_chain clk_delay_north_$index $::env(SECTION_CLOCK_NORTH_DELAY) [expr { $pin_x + $step }] \
+    [expr { $pin_x + $step * $::env(SECTION_CLOCK_NORTH_DELAY) }] [expr { $leaf_y + 2 * $row_height }] $leaf]
+  clock_move [dict get $sinks north_$index] $tap
+  $tap rename clk_tap_north_$index
+}
+
+if { [llength [$clock_net getITerms]] != 1 } {
+  error "clk still has [expr { [llength [$clock_net getITerms]] - 1 }] loads beside the trunk"
+}
+
+# RING CLOCK
+# A root buffer by the port and a leaf buffer for each third of PD_AON's height, all inside the fence.
+set ring_net [$block findNet ring_clk]
+set ring_sinks [$ring_net getITerms]
+set ring_port [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+set fence_x [expr { ([$aon_box xMin] + [$aon_box xMax]) / 2 }]
+set ring_root [clock_buffer aon_ring_clk_root $fence_x [expr { max([$ring_port yMin], [$aon_box yMin] + $row_height) }] $ring_net]
+aon_adopt [$block findInst aon_ring_clk_root]
+set ring_sinks [lsort -command {apply {{a b} { expr { [lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1] } }}} $ring_sinks]
+set groups $::env(SECTION_RING_CLOCK_LEAVES)
+for {set group 0} {$group < $groups} {incr group} {
+  set members [lrange $ring_sinks [expr { $group * [llength $ring_sinks] / $groups }] \
+    [expr { ($group + 1) * [llength $ring_sinks] / $groups - 1 }]]
+  set y [expr { [tcl::mathop::+ {*}[lmap iterm $members { lindex [[$iterm getInst] getLocation] 1 }]] / [llength $members] }]
+  set leaf [clock_buffer aon_ring_clk_leaf_$group $fence_x $y $ring_root]
+  aon_adopt [$block findInst aon_ring_clk_leaf_$group]
+  clock_move $members $leaf
+}
+
+global_connect
+aon_check
+
+# LEGAL AND HELD
+# The tree builder moves the driver of a net that it builds into the middle of its sinks, and with no
+# delay chain that driver is an end strip's leaf. The trunk, the tree and the leaves are legalized
+# and then held, so that every leaf keeps its input wire.
+detailed_placement
+set held 0
+foreach inst [$block getInsts] {
+  if { [regexp {^clk_(trunk|root|repeater|branch|leaf)} [$inst getName]] } {
+    $inst setPlacementStatus FIRM
+    incr held
+  }
+}
+
+# TREE BUILDER
+# It builds only below the taps, so the trunk above stays as placed. The mask shadow's gated clock
+# is listed too, because a net that is not listed gets no tree.
+set gated [[[$block findInst u_fabric_reset/u_shadow_gate/u_icg] findITerm GCLK] getNet]
+set ::env(CTS_ARGS) [concat $::env(SECTION_CTS_ARGS) [list -clk_nets [list clk_tap_west clk_tap_east [$gated getName]]]]
+puts [format "Clock trunk: %d buffers to the root at x = %.3f um, %d leaves" \
+  [expr { $trunk_count + 1 }] [expr { double($centre) / $dbu }] [expr { [llength $leaf_nets] + 2 }]]
+puts "Clock taps: west [llength [dict get $sinks west]] sinks after $::env(SECTION_CLOCK_WEST_DELAY) buffers,\
+  east [llength [dict get $sinks east]] after $::env(SECTION_CLOCK_EAST_DELAY),\
+  north registers after $::env(SECTION_CLOCK_NORTH_DELAY)"
+puts "Ring clock: [llength $ring_sinks] sinks on $groups leaf buffers in PD_AON"

@@ -1,0 +1,30 @@
+source [file join [file dirname [info script]] aon.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+
+proc adopt_and_legalize { } {
+  puts "PD_AON: [aon_adopt_buffers] buffers and [aon_adopt_named] other cells adopted"
+  global_connect
+  aon_check
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  aon_check 1
+}
+
+# REPAIR ON GLOBAL ROUTES
+# The flow's own repair in this step legalizes with no hook in between, which would leave buffers on
+# always-on nets outside the fence, so it is skipped and done here with PD_AON adoption before each
+# legalization.
+estimate_parasitics -global_routing
+repair_design_helper
+adopt_and_legalize
+
+# The delay cells serve hold as after the clock tree.
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+repair_timing_helper -max_buffer_percent 40
+adopt_and_legalize
+
+# REPORT
+estimate_parasitics -global_routing
+section_report 5_1_grt
