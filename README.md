@@ -57,7 +57,9 @@ Closed:
 Open (see `signoff/pending`):
 - the tile's IR drop (straps respaced, not yet measured) and one hold
   endpoint;
-- the top's scan stitching, clock trunk, routing, GDS and whole sign-off run;
+- the top's clock trunk, routing, GDS and whole sign-off run (its scan chains
+  are stitched at placement, and the hooks for the later stages are in but
+  not yet run to a routed top);
 - the scan shift simulation, flat timing across the hierarchy, clock skew
   across tile boundaries, and the published insertion delay;
 - RTL freeze.
