@@ -34,6 +34,10 @@ The placed tile (run T1): each colour is one hop's stripe, west to east.
 | static IR drop, top share | 1.8% of each rail | not measured (top not routed) | |
 | four-state power-down simulation | clamped outputs zero, ring intact, restart | passes on RTL and synthesized netlists | 173ca7d |
 
+Run T2 used the flow of commit 9c60c12 with the earlier strap pitch (M6
+pairs every 10.752 um); that commit respaces the straps for the IR drop, and
+the respaced tile has not been signed off yet.
+
 The design is not signed off. The tile has had one whole sign-off run (T2),
 which passed every check but IR drop and one hold endpoint; the top has had
 only the function checks and the early constraint checks, and is placed but
