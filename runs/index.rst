@@ -75,3 +75,14 @@ record says so.
      - 3,990
      - this record's commit
      - :doc:`t2_tile_signoff`
+   * - T3
+     - tile
+     - GDS, whole sign-off run
+     - +39.4
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 4,044
+     - 46170e4
+     - :doc:`t3_tile_signoff`

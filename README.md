@@ -17,7 +17,7 @@ The placed tile (run T1): each colour is one hop's stripe, west to east.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | tile routed: setup +50.1 ps; hold -1.0 ps on one endpoint at FF | T2, 9c60c12 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | tile routed: setup +39.4 ps, hold +4.1 ps at FF | T3, 46170e4 |
 | bandwidth each way | 512 bits per cycle | 512 and 512 | bench workload, 9c60c12 |
 | latency, edge to edge | at most 35 cycles, equal for every stream | 34 max, 34 min | bench workload, 9c60c12 |
 | tile cells | about 26,000 | 26,646 synthesized, 29,975 placed and routed | T2, 9c60c12 |
@@ -25,21 +25,18 @@ The placed tile (run T1): each colour is one hop's stripe, west to east.
 | tile outline | 1.2:1 | 96.336 x 80.460 um die (1.197) | T1, ddbb1f3 |
 | tile straps | at most 10% of M5 and M6 tracks | M5 8.1%, M6 7.4% (T1 geometry) | T1, ddbb1f3 |
 | SLVT share | at most 32% of cells | 0% (RVT only) | T2, 9c60c12 |
-| hold buffers | under 8% of cell area | 2.67% in the tile; top not built | T2, 9c60c12 |
-| clock skew in the tile | hop registers within 15 ps of the mean | 28 ps tile skew (max to min), 238 ps insertion at SS | T2, 9c60c12 |
+| hold buffers | under 8% of cell area | 3.39% in the tile; top not built | T3, 46170e4 |
+| clock skew in the tile | hop registers within 15 ps of the mean | 14.8 ps register spread, 251 ps mean arrival at SS | T3, 46170e4 |
 | channels between tiles | at most 10 um | 4.032 um | S1, 18c6108 |
 | top cells | about 10,000 | 6,912 synthesized, 14,881 placed (port buffers and repair) | S1, 18c6108 |
 | top placement | legal, always-on cells in their strip | legal; every PD_AON cell on VDD_AON in its fence | S1, 18c6108 |
-| static IR drop, tile share | 0.6% of each rail | VDD_SW 0.957%, VSS 1.136% (missed) | T2, 9c60c12 |
+| static IR drop, tile share | 0.6% of each rail | VDD_SW 0.494%, VSS 0.441% | T3, 46170e4 |
 | static IR drop, top share | 1.8% of each rail | not measured (top not routed) | |
 | four-state power-down simulation | clamped outputs zero, ring intact, restart | passes on RTL and synthesized netlists | 173ca7d |
 
-Run T2 used the flow of commit 9c60c12 with the earlier strap pitch (M6
-pairs every 10.752 um); that commit respaces the straps for the IR drop, and
-the respaced tile has not been signed off yet.
-
-The design is not signed off. The tile has had one whole sign-off run (T2),
-which passed every check but IR drop and one hold endpoint; the top has had
+The design is not signed off. The tile's latest whole sign-off run (T3)
+passed every check; its figures are not yet recorded in runs/signoff.csv, so
+the verdict is not a pass. The top has had
 only the function checks and the early constraint checks, and is placed but
 not routed.
 
@@ -59,8 +56,7 @@ Closed:
   netlists.
 
 Open (see `signoff/pending`):
-- the tile's IR drop (straps respaced, not yet measured) and one hold
-  endpoint;
+- recording the tile's sign-off figures (runs/signoff.csv);
 - the top's clock trunk, routing, GDS and whole sign-off run (its scan chains
   are stitched at placement, and the hooks for the later stages are in but
   not yet run to a routed top);
