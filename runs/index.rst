@@ -86,3 +86,14 @@ record says so.
      - 4,044
      - 46170e4
      - :doc:`t3_tile_signoff`
+   * - S2
+     - top
+     - GDS, sign-off timing only
+     - -57.7
+     - -125.9 (flow)
+     - -14.7
+     - 0
+     - 0 (router)
+     - 1,875, tiles excluded
+     - 18a2995
+     - :doc:`s2_section_route`

@@ -31,7 +31,8 @@ The placed tile (run T1): each colour is one hop's stripe, west to east.
 | top cells | about 10,000 | 6,912 synthesized, 14,881 placed (port buffers and repair) | S1, 18c6108 |
 | top placement | legal, always-on cells in their strip | legal; every PD_AON cell on VDD_AON in its fence | S1, 18c6108 |
 | static IR drop, tile share | 0.6% of each rail | VDD_SW 0.494%, VSS 0.441% | T3, 46170e4 |
-| static IR drop, top share | 1.8% of each rail | not measured (top not routed) | |
+| top timing at SS / FF | met | routed: setup -57.7 ps, hold -14.7 ps (missed) | S2, 18a2995 |
+| static IR drop, top share | 1.8% of each rail | not measured | |
 | four-state power-down simulation | clamped outputs zero, ring intact, restart | passes on RTL and synthesized netlists | 173ca7d |
 
 The design is not signed off. The tile's latest whole sign-off run (T3)
