@@ -37,9 +37,8 @@ The placed tile (run T1): each colour is one hop's stripe, west to east.
 
 The design is not signed off. The tile's latest whole sign-off run (T3)
 passed every check; its figures are not yet recorded in runs/signoff.csv, so
-the verdict is not a pass. The top has had
-only the function checks and the early constraint checks, and is placed but
-not routed.
+the verdict is not a pass. The top is routed (run S2) but misses setup and
+hold; only its timing checks were run on that layout.
 
 ## Status
 
@@ -58,9 +57,8 @@ Closed:
 
 Open (see `signoff/pending`):
 - recording the tile's sign-off figures (runs/signoff.csv);
-- the top's clock trunk, routing, GDS and whole sign-off run (its scan chains
-  are stitched at placement, and the hooks for the later stages are in but
-  not yet run to a routed top);
+- the top's timing (run S2: setup -57.7 ps, hold -14.7 ps) and its whole
+  sign-off run;
 - the scan shift simulation, flat timing across the hierarchy, clock skew
   across tile boundaries, and the published insertion delay;
 - RTL freeze.
