@@ -207,3 +207,25 @@ record says so.
      -
      - 5235e35
      - :doc:`r1_release`
+   * - E1
+     - both
+     - ``make signoff`` in one invocation on S8's flow inputs (T6 and S8 again)
+     - +31.2 (top), +53.2 (tile), sign-off
+     - 0
+     - +0.0 (top), +14.3 (tile)
+     - 0
+     - 0
+     -
+     - 5235e35
+     - :doc:`e1_make_signoff`
+   * - T7
+     - tile
+     - GDS, sign-off timing, flat timing in S8's top
+     - +46.2 (sign-off)
+     - 0
+     - +16.2 (flat +3.6)
+     - 0
+     - 0
+     - 4,121
+     - e9a3c39
+     - :doc:`t7_tile_request_margin`
