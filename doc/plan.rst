@@ -308,12 +308,7 @@ regulator and test ports. The tile's port budgets are derived from them:
      - driven from the north strip register above the tile
 
 The minimum is 0 on every pin, so the tile closes hold at its own boundary
-and the top adds no hold buffer to a crossing. The tile's flow repairs the
-tap data and stream inputs against a minimum of -20 ps: in the section their
-reference register and the registers behind the request clock gates share
-about 250 ps of the section's tree, which the timer derates both ways with
-no common path credit, and flat hold there read 25 ps worse than in the tile
-alone (run S8). Sign-off and the views keep the minimum of 0 (run T7). Hold misses caused by clock
+and the top adds no hold buffer to a crossing. Hold misses caused by clock
 skew between tiles are taken out in the clock tree, not in the channels.
 Long paths are fixed in the RTL while placed timing at SS is more than about
 5% of the period short.

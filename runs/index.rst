@@ -229,3 +229,25 @@ record says so.
      - 4,121
      - e9a3c39
      - :doc:`t7_tile_request_margin`
+   * - T8
+     - tile
+     - GDS, whole sign-off run in ``make signoff`` (S9)
+     - +46.2 (sign-off)
+     - 0
+     - +16.2
+     - 0
+     - 0
+     - 4,121
+     - e9a3c39
+     - :doc:`s9_make_signoff`
+   * - S9
+     - top
+     - GDS, whole sign-off run (FAIL: setup), own checks (``make signoff``)
+     - -3.7 (sign-off)
+     - -3.7
+     - +5.8
+     - 0
+     - 0
+     - 1,895, tiles excluded
+     - e9a3c39
+     - :doc:`s9_make_signoff`

@@ -1,0 +1,81 @@
+S9: make signoff with the tile's request hold margin
+====================================================
+
+``make signoff SIGNOFF_CORES=8 SIGNOFF_RECORD=--record`` ran once in a fresh
+clone of commit e9a3c39 (the tile's flow repairs the tap data and stream
+inputs against 20 ps more hold margin, run T7) with an empty build folder:
+the tile (T8) to its views, the tile's sign-off beside the top's flow, the
+top (S9) to GDS, the top's sign-off and the project's own checks, on a
+machine shared with run E1 and a CI dry run. The tile came out the same as
+T7 (32,754 cells, the same slacks), although T7 ran at 4 threads from its
+clock tree stage.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS srf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    FAIL  slack        29 of 30 items passed, 44 s
+            fail setup/func/SS: -0.003651 ns (at least 0), u_fabric_reset/hold_count[1]$_SDFFE_PP0P_/QN to u_relay_east/data_out$_DFF_P_/D; 1 of 14887 endpoints miss, by 0.003651 ns in all
+    SIGNOFF FAIL srf_section (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+    FAIL  tile utilization 58.0% of the core (planned 50%, allowed 45% to 58%)
+    PASS  hold buffers 4078, 297.3 um2 of 4121.3 um2 of cell area, 7.21% (limit under 8%), srf_tile cells
+    PASS  hold buffers 34832, 2603.6 um2 of 34864.9 um2 of cell area, 7.47% (limit under 8%), section: top cells and 8 copies of the tile from 6_final.odb
+    FAIL  group clk                        setup     -15.3 ps at u_relay_east/data_out$_DFF_P_/D, hold      +42.4 ps at u_edge_east/eb_out_data[129]$_SDFF_PN0_/SI
+    Flat timing, func at slow: FAIL, 1 of 62 checks failed, run time 168 s (reading 142 s)
+    Flat timing, func at fast: PASS, 0 of 62 checks failed, run time 177 s (reading 144 s)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T6 / S8 (and E1)
+     - T8 / S9
+   * - tile setup at SS, hold at FF (sign-off)
+     - +53.2 / +14.3 ps
+     - +46.2 / +16.2 ps
+   * - tile cells, hold buffers, routed utilization
+     - 32,437, 6.69%, 57.7%
+     - 32,754, 7.21%, 58.0% (over the target check's 58%)
+   * - top setup at SS, hold at FF (sign-off)
+     - +31.2 / +0.0 ps
+     - -3.7 / +5.8 ps (SIGNOFF FAIL)
+   * - flat timing, ``func`` at FF
+     - hold -10.7 ps (FAIL)
+     - PASS
+   * - flat timing, ``func`` at SS
+     - setup +19.6 ps at ``u_relay_east`` (PASS)
+     - setup -15.3 ps at ``u_relay_east`` (FAIL)
+   * - top IR drop, worst rail (limit 1.9%)
+     - 1.79%
+     - 1.82%
+   * - power (workload, TT): tile, section
+     - 20.66, 179.9 mW
+     - 20.78, 180.8 mW
+   * - hold buffers, section
+     - 6.97%
+     - 7.47%
+
+The flow's own figures for the top show where the setup went: after the
+clock tree +2.1 ps (S8) against -0.9 ps (S9), after global route -15.8
+against -61.1 ps, and after extraction +31.2 against -3.7 ps. The path is the
+same in both: the fabric reset's hold counter in the west strip, through its
+half-adder chain and an AND3, then four buffers of 74 to 120 ps each at SS
+along the north strip to the east relay. In sign-off's report at SS the
+capture register's clock (a north strip register, early) arrives at 611.0 ps
+and the launch register's (west strip, late) at 703.5 ps, with 34.2 ps of
+common path credit.
+The tile's new views changed the top's placement and repair, and this long
+path came out 35 ps slower; nothing else in the top moved that far.
+
+Outcome
+-------
+
+The margin met flat hold at FF in the rebuilt section too, but cost the
+tile's utilization bound and, through a changed top, the top's setup.
+Commit 554754e takes it out again, so the flow inputs are once more those of
+5235e35 (runs S8 and E1). A next attempt would keep a smaller margin (the
+worst request path had +20.8 ps with this one, where about 12 ps meets the
+check) and close the top's last setup path by a scripted ECO stage on the
+routed database rather than by another full run.

@@ -18,14 +18,16 @@ strip on the right and the north strip along the top.
 ## Targets and results
 
 Figures come from the runs named in the last column; runs/index.rst lists
-every run with its record. T6 and S8 are the tile and the top of one
-`make signoff` from a clean checkout (commit 5235e35, record
-runs/s8_make_signoff.rst).
+every run with its record. T6 and S8 are the tile and the top built from the
+flow inputs of commit 5235e35 (record runs/s8_make_signoff.rst). Run E1 built
+them again with the same figures in one `make signoff` invocation from a
+clean checkout of commit b7c13a8 (record runs/e1_make_signoff.rst), and the
+flow inputs of this commit are still those of 5235e35.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | tile: setup +53.2 ps, hold +14.3 ps at FF; top (tile views with OCV): setup +31.2 ps, hold +0.0 ps at FF | T6, S8 |
-| flat timing, both netlists with each tile's SPEF | met at SS and FF in both modes | met in `func` at SS and in `shift`; hold at FF -6.5 to -10.7 ps on the tap requests into the tiles (missed) | S8 |
+| flat timing, both netlists with each tile's SPEF | met at SS and FF in both modes | met in `func` at SS and in `shift`; hold at FF -6.5 to -10.7 ps on the tap requests into the tiles (missed) | S8, E1 |
 | bandwidth each way | 512 bits per cycle | 512 and 512 | bench workload |
 | latency, edge to edge | at most 35 cycles, equal for every stream | 34 max, 34 min | bench workload |
 | tile cells | about 26,000 | 32,437 placed and routed | T6 |
@@ -46,24 +48,34 @@ runs/s8_make_signoff.rst).
 
 ## Sign-off status
 
-Both levels give SIGNOFF PASS in run S8: the tile with 27 checks passed and
-the top with 29, every check that applies, both recorded in
+Both levels give SIGNOFF PASS in runs S8 and E1: the tile with 27 checks
+passed and the top with 29, every check that applies, both recorded in
 runs/signoff.csv. The design is not signed off, because two of the
 project's own checks still miss (`signoff/pending`):
 - flat timing misses hold at FF by 6.5 to 10.7 ps on the tap requests into
   the tiles, where sign-off on the tile's views reads 0.0 ps. The flat
-  analysis references the input to a register in tile 5, early, against the
-  capture in the target tile, late, and gives no credit for the trunk and
-  root the two clock paths share;
+  analysis references the input to a register in another tile, early
+  (tile 1 for the worst path), against the capture behind the request clock
+  gate in the target tile, late, and gives no credit for the trunk and
+  branches the two clock paths share;
 - the end strips' clock skew: the west strip's registers spread over 14 ps
   and sit 6.4 ps after tile 0's, so the widest pair there is 15.8 ps; at the
   east strip it is 10.8 ps at SS.
 
-`make signoff` ran from a clean checkout, but not in one invocation. A make
-parallelism fault stopped the first in the top's detailed route, and a stage
-key fault made the second rerun the top from synthesis, so it was stopped.
-Both are fixed, and the third finished from the stages that the keys kept
-(runs/s8_make_signoff.rst).
+`make signoff` ran once, end to end, from a clean checkout (run E1,
+183.5 minutes): both levels SIGNOFF PASS, scan shift, the four-state runs and
+the floorplan, chain and target checks pass, and it exits 1 on the two
+misses above.
+
+A fourth attempt at the flat hold misses had the tile's flow keep 20 ps more
+hold margin at its tap data and stream inputs (commit e9a3c39). With that
+tile in S8's top, flat timing passed in both modes at SS and FF (run T7,
+worst hold +3.6 ps). The whole flow on that commit (run S9) then broke two
+other bars: the tile's routed utilization reached 58.0%, over the target
+check's bound, and the rebuilt top missed setup by 3.7 ps at sign-off (flat
+timing: -15.3 ps at SS) on the reset relay path into `u_relay_east`, while
+flat hold at FF passed. The margin was taken out again
+(runs/s9_make_signoff.rst).
 
 ## Release 1.0
 
@@ -96,6 +108,7 @@ Closed:
   (bench, coverage and mutants pass at both levels and run in CI);
 - both levels through GDS and a passing whole sign-off run each, the top's
   grid with single-net bump pads within the top's 1.9% IR share;
+- `make signoff` in one invocation from a clean checkout (run E1);
 - stages keyed to the content of their inputs;
 - hand-off views (`make handoff`), built and read back from run S8;
 - scan shift simulation, four-state simulations on the routed netlists
@@ -104,7 +117,6 @@ Closed:
 
 Open:
 - flat hold at FF on the tap requests and the end strips' clock skew (above);
-- `make signoff` in one invocation from a clean checkout;
 - the tile's synthesis reads every file of `rtl/files.f`, so a change to the
   top's RTL still reruns the whole tile.
 
