@@ -37,3 +37,38 @@ as they were: the flow repeats exactly at a fixed thread count.
 The floorplan, chain and target checks passed at both levels. Sign-off's
 figures: tile setup +53.2 ps, hold +14.3 ps, IR drop 0.381%, 20.66 mW; top
 setup +31.2 ps, hold +0.0 ps, IR drop 1.79% (worst rail), 179.9 mW.
+
+End strips' clock skew, by leaf
+-------------------------------
+
+On S8's database (E1's is the same), each boundary pair of the skew check
+was grouped by the strip leaf buffer that clocks the strip's register: west
+register's arrival less the east register's, midway between early and late,
+as the check takes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - leaves
+     - leaf means at SS
+     - leaf means at FF
+     - widest span within one leaf
+   * - west
+     - 36
+     - +1.5 to +11.3 ps
+     - +2.8 to +10.7 ps
+     - 13.8 ps (leaf 15: -1.8 to +12.0 at SS)
+   * - east
+     - 36
+     - -7.5 to -2.1 ps
+     - -5.4 to +0.6 ps
+     - 8.4 ps (leaf 34: -10.8 to -2.4 at SS)
+
+Each west leaf sits about as many ps late at FF as at SS (leaf 33: +11.3 and
++10.4 ps), while a change of cell size moves SS about twice as far as FF (on
+S7's database the west chain's last buffer as a BUFx10 in place of a BUFx12f
+came 7.5 ps later at SS and 3 at FF). So no trim of the chain centres both
+corners, and a trim of each leaf by cell size would still leave the latest
+leaves near 10 ps at FF. The offsets that are equal at both corners point at
+wire rather than cells; that was not tried here.
