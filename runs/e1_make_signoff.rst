@@ -63,7 +63,7 @@ as the check takes it.
      - 36
      - -7.5 to -2.1 ps
      - -5.4 to +0.6 ps
-     - 8.4 ps (leaf 34: -10.8 to -2.4 at SS)
+     - 10.8 ps (leaf 30: -9.9 to +0.9 at SS)
 
 Each west leaf sits about as many ps late at FF as at SS (leaf 33: +11.3 and
 +10.4 ps), while a change of cell size moves SS about twice as far as FF (on
