@@ -44,7 +44,9 @@ End strips' clock skew, by leaf
 On S8's database (E1's is the same), each boundary pair of the skew check
 was grouped by the strip leaf buffer that clocks the strip's register: west
 register's arrival less the east register's, midway between early and late,
-as the check takes it.
+as the check takes it. The pairs and arrivals came from a one-off copy of
+``scripts/flat_timing.tcl`` that also wrote each pair's clock leaf buffers;
+that copy is not in the repository.
 
 .. list-table::
    :header-rows: 1
