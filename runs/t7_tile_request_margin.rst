@@ -32,6 +32,11 @@ levels, 229.9 ps early and 263.6 ps late, and an input delay's reference
 path gets no common path credit. In the tile alone the same two paths differ
 only inside the tile.
 
+The endpoint table came from a one-off copy of ``scripts/flat_timing.tcl``
+that listed every endpoint within 15 ps, and the tile-alone figure from a
+one-off ``sta`` session on T6's netlist and sign-off SPEF at FF with
+``sdc/srf_tile_func.sdc``; neither script is in the repository.
+
 The section's flow already repairs these inputs against an input 30 ps
 earlier than the budget, but its hold repair put no buffer at these tile pins:
 from the top, the path is the port, its buffer and the tile pin. In S8's
