@@ -25,6 +25,23 @@ Verdicts
     FAIL  group clk                        setup     -15.3 ps at u_relay_east/data_out$_DFF_P_/D, hold      +42.4 ps at u_edge_east/eb_out_data[129]$_SDFF_PN0_/SI
     Flat timing, func at slow: FAIL, 1 of 62 checks failed, run time 168 s (reading 142 s)
     Flat timing, func at fast: PASS, 0 of 62 checks failed, run time 177 s (reading 144 s)
+    Flat timing, shift at slow: PASS, 0 of 62 checks failed, run time 166 s (reading 141 s)
+    Flat timing, shift at fast: PASS, 0 of 62 checks failed, run time 161 s (reading 138 s)
+    FAIL  u_edge_west | u_tile_0      1568    649.1 ( 1056)    641.3 ( 1056)    +7.8    -2.8,  +17.7
+    FAIL  u_tile_0 | u_tile_1         1056    641.4 ( 1056)    638.6 ( 1056)    +2.8    -3.2,  +11.0
+    FAIL  u_tile_7 | u_edge_east      1568    638.8 ( 1056)    644.0 ( 1056)    -5.2   -11.9,   +4.7
+    Flat skew, func at slow: FAIL, 3 of 12 checks failed, run time 154 s (reading 132 s)
+    FAIL  u_edge_west | u_tile_0      1568    389.2 ( 1056)    381.5 ( 1056)    +7.8    -0.5,  +16.5
+    Flat skew, func at fast: FAIL, 1 of 12 checks failed, run time 173 s (reading 153 s)
+    SCAN-SHIFT MAIN PASS after 10068 shift edges (100686.0 ns)
+    SCAN-SHIFT AON PASS after 10068 shift edges (100744.3 ns)
+    FOUR-STATE RESET PASS at clk edge 500 (499.6 ns)
+    FOUR-STATE POWER-DOWN PASS at clk edge 1353 (1352.6 ns)
+    FOUR-STATE POWER-LAG PASS at clk edge 1515 (1514.6 ns)
+    FOUR-STATE SHARED-RAIL PASS at clk edge 1343 (1342.6 ns)
+
+It ran through in one invocation in 148.9 minutes (``real 148m53.240s``) and
+exits 1. The floorplan and chain checks passed at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +73,9 @@ Verdicts
    * - hold buffers, section
      - 6.97%
      - 7.47%
+   * - boundary skew, widest pair at SS: west strip, tiles, east strip
+     - 15.8, 9.1, 10.8 ps
+     - 17.7, 11.0 (tiles 0 and 1), 11.9 ps
 
 The flow's own figures for the top show where the setup went: after the
 clock tree +2.1 ps (S8) against -0.9 ps (S9), after global route -15.8
