@@ -74,7 +74,8 @@ worst hold +3.6 ps). The whole flow on that commit (run S9) then broke two
 other bars: the tile's routed utilization reached 58.0%, over the target
 check's bound, and the rebuilt top missed setup by 3.7 ps at sign-off (flat
 timing: -15.3 ps at SS) on the reset relay path into `u_relay_east`, while
-flat hold at FF passed. The margin was taken out again
+flat hold at FF passed; boundary skew also widened (tiles 0 and 1 to
+11.0 ps). The margin was taken out again
 (runs/s9_make_signoff.rst).
 
 ## Release 1.0
