@@ -94,7 +94,7 @@ Outcome
 
 The margin met flat hold at FF in the rebuilt section too, but cost the
 tile's utilization bound and, through a changed top, the top's setup.
-Commit 554754e takes it out again, so the flow inputs are once more those of
+Commit e27a985 takes it out again, so the flow inputs are once more those of
 5235e35 (runs S8 and E1). A next attempt would keep a smaller margin (the
 worst request path had +20.8 ps with this one, where about 12 ps meets the
 check) and close the top's last setup path by a scripted ECO stage on the
