@@ -1,6 +1,6 @@
 SECTION_BUILD := $(abspath build/srf_section)
 SECTION_CONFIG := $(abspath flow/srf_section/config.mk)
-SECTION_CORES ?= 4
+SECTION_CORES ?= 8
 SECTION_RESULTS = $(SECTION_BUILD)/results/asap7/srf_section/base
 SECTION_LOGS = $(SECTION_BUILD)/logs/asap7/srf_section/base
 
@@ -100,8 +100,8 @@ $(addprefix $(SECTION_STAGES)/,$(addsuffix .key,abstract insertion $(SECTION_FLO
 	+@$(STAGE_KEY) --stage section-$* --key $@ $(addprefix --previous ,$(filter %.key,$^)) \
 		$(if $(filter abstract,$*),,--config $(SECTION_CONFIG)) \
 		--settings '$(SECTION_SETTINGS_$*)' --claimed '$(SECTION_SETTINGS)' $(if $(filter synth,$*),--first) \
-		--files '$(SECTION_FILES_$*)' --set '$(SECTION_SET_$*)' \
-		--done $(SECTION_STAGES)/$*.done --outputs '$(SECTION_OUTPUTS_$*)' $(STAGE_STAMP)
+		--files '$(SECTION_FILES_$*)' --set 'NUM_CORES=$(SECTION_CORES) $(SECTION_SET_$*)' \
+		--tools '$(STAGE_TOOLS_$*)' --done $(SECTION_STAGES)/$*.done --outputs '$(SECTION_OUTPUTS_$*)' $(STAGE_STAMP)
 
 $(call stage_follows,$(SECTION_STAGES),floorplan,synth)
 $(call stage_follows,$(SECTION_STAGES),place,floorplan)
@@ -127,7 +127,7 @@ $(SECTION_ABSTRACT): | $(SECTION_STAGES)/abstract.done
 $(SECTION_STAGES)/abstract.done: $(SECTION_STAGES)/abstract.key
 	@test -n "$(SECTION_TILE_DB)" || { echo "no tile database under $(SECTION_TILE_RESULTS)"; exit 1; }
 	mkdir -p $(dir $(SECTION_ABSTRACT))
-	TILE_DB=$(SECTION_TILE_DB) TILE_LEF=$(SECTION_ABSTRACT).new openroad -exit -no_init -no_splash -threads $(SECTION_CORES) \
+	TILE_DB=$(SECTION_TILE_DB) TILE_LEF=$(SECTION_ABSTRACT).new $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(SECTION_CORES) \
 		-log $(dir $(SECTION_ABSTRACT))abstract.log flow/srf_section/tile_abstract.tcl </dev/null
 	@test -s $(SECTION_ABSTRACT).new
 	cmp -s $(SECTION_ABSTRACT).new $(SECTION_ABSTRACT) || mv $(SECTION_ABSTRACT).new $(SECTION_ABSTRACT)

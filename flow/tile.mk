@@ -25,7 +25,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -j 1 -C $(TILE_BUILD) -f $(FLOW_HOME)/M
 TILE_STAGES = $(TILE_BUILD)/stages
 TILE_STAGE_ORDER = synth floorplan place cts grt route final views
 
-TILE_SETTINGS_synth = DESIGN_NAME DESIGN_NICKNAME PLATFORM PROJECT_ROOT TILE_HOOKS COMMON_HOOKS VERILOG_FILES \
+TILE_SETTINGS_synth = DESIGN_NAME DESIGN_NICKNAME PLATFORM PROJECT_ROOT TILE_HOOKS COMMON_HOOKS TILE_RTL VERILOG_FILES \
 	TILE_SDC_DIR SDC_FILE SYNTH_HDL_FRONTEND CORNER CORNERS SLOW_LIB_FILES FAST_LIB_FILES ASAP7_USE_VT \
 	ABC_CLOCK_PERIOD_IN_PS SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE DONT_USE_CELLS
 TILE_SETTINGS_floorplan = TILE_UTILIZATION TILE_ASPECT_RATIO TILE_BIT_BANDS TILE_HOPS TILE_CORE_MARGIN \
@@ -54,7 +54,8 @@ TILE_OUTPUTS_views = $(addprefix $(TILE_VIEWS)/srf_tile,.lef .gds _slow.lib _typ
 $(TILE_STAGE_ORDER:%=$(TILE_STAGES)/%.key): $(TILE_STAGES)/%.key: stage-inputs
 	+@$(STAGE_KEY) --config $(TILE_CONFIG) --stage tile-$* --key $@ $(addprefix --previous ,$(filter %.key,$^)) \
 		--settings '$(TILE_SETTINGS_$*)' --claimed '$(TILE_SETTINGS)' $(if $(filter synth,$*),--first) \
-		--files '$(TILE_FILES_$*)' --done $(TILE_STAGES)/$*.done --outputs '$(TILE_OUTPUTS_$*)' $(STAGE_STAMP)
+		--files '$(TILE_FILES_$*)' --set 'NUM_CORES=$(TILE_CORES)' --tools '$(STAGE_TOOLS_$*)' \
+		--done $(TILE_STAGES)/$*.done --outputs '$(TILE_OUTPUTS_$*)' $(STAGE_STAMP)
 
 $(call stage_follows,$(TILE_STAGES),floorplan,synth)
 $(call stage_follows,$(TILE_STAGES),place,floorplan)

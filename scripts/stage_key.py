@@ -4,14 +4,23 @@ import argparse
 import hashlib
 import os
 import re
+import shlex
 import subprocess
 import sys
 import time
 
 SCRIPT_SUFFIXES = (".tcl", ".sdc")
+FLOW_SUFFIXES = (".mk", ".tcl", ".py", ".sh", ".yaml")
 
 # Variables that never change a result, or that the project's makefiles set for every run.
-UNKEYED_VARIABLES = {"NUM_CORES", "DESIGN_CONFIG", "WORK_HOME", "FLOW_HOME", "MAKEFLAGS"}
+UNKEYED_VARIABLES = {"DESIGN_CONFIG", "WORK_HOME", "FLOW_HOME", "MAKEFLAGS"}
+
+# The variable that names each tool, as ORFS reads it, and the option that prints its version.
+TOOLS = {
+    "openroad": ("OPENROAD_EXE", "-version"),
+    "yosys": ("YOSYS_EXE", "-V"),
+    "klayout": ("KLAYOUT_CMD", "-v"),
+}
 
 # Folders of results from earlier stages, which are keyed through the stage chain.
 RESULT_FOLDERS = {"RESULTS_DIR", "OBJECTS_DIR", "REPORTS_DIR", "LOG_DIR"}
@@ -33,6 +42,38 @@ def file_hash(path):
     with open(path, "rb") as file:
         for block in iter(lambda: file.read(1 << 20), b""):
             digest.update(block)
+    return digest.hexdigest()
+
+
+def tool_version(name):
+    variable, option = TOOLS[name]
+    command = os.environ.get(variable, "").strip()
+    if not command:
+        raise StageError(f"{variable} is empty, so the {name} that the stage runs is unknown")
+    try:
+        result = subprocess.run(shlex.split(command) + [option], capture_output=True, text=True, timeout=120)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise StageError(f"cannot run {variable}={command}: {error}")
+    version = " ".join(result.stdout.split())
+    if result.returncode != 0 or not version:
+        raise StageError(f"'{command} {option}' printed no version (exit code {result.returncode}):\n"
+                         f"{result.stderr.strip()}")
+    return version
+
+
+# ORFS is installed without a version of its own, so its makefiles and scripts stand for it.
+def flow_version(flow_home):
+    digest = hashlib.sha256()
+    count = 0
+    for folder, subfolders, files in os.walk(flow_home):
+        subfolders.sort()
+        for name in sorted(files):
+            if name == "Makefile" or name.endswith(FLOW_SUFFIXES):
+                path = os.path.join(folder, name)
+                digest.update(f"{os.path.relpath(path, flow_home)} {file_hash(path)}\n".encode())
+                count += 1
+    if count == 0:
+        raise StageError(f"no flow scripts found under {flow_home}")
     return digest.hexdigest()
 
 
@@ -188,6 +229,7 @@ def main():
     parser.add_argument("--first", action="store_true", help="the level's first stage, which keys every other setting")
     parser.add_argument("--files", default="", help="further files that the stage reads, which may be absent")
     parser.add_argument("--set", default="", help="NAME=VALUE pairs that make passes to the flow for this stage")
+    parser.add_argument("--tools", default="", help="tools that the stage runs besides OpenROAD")
     parser.add_argument("--done", help="record of the stage's last run")
     parser.add_argument("--outputs", default="", help="results that the record stands for")
     parser.add_argument("--stamp", action="store_true", help="record the results present as built from these inputs")
@@ -210,6 +252,8 @@ def main():
         if not equals:
             raise StageError(f"--set needs NAME=VALUE, not '{assignment}'")
         passed[name] = value
+    if "NUM_CORES" not in passed:
+        raise StageError(f"{options.stage}: --set gives no NUM_CORES, the thread count that the stage runs with")
     names = []
     values = {}
     command_line = {}
@@ -280,11 +324,21 @@ def main():
                     settings.add(name)
                     value_files(values.get(name, ""))
 
+    # TOOLS
+    unchecked = set(options.tools.split()) - TOOLS.keys()
+    if unchecked:
+        raise StageError(f"{options.stage}: no version check for {' '.join(sorted(unchecked))}")
+    tools = {"orfs": flow_version(options.flow_home)}
+    for name in ["openroad"] + options.tools.split():
+        tools[name] = tool_version(name)
+
     # KEY
     lines = []
     for path in options.previous:
         with open(path) as file:
             lines.append(f"previous {os.path.basename(path)} {file.readline().split()[-1]}")
+    for name in sorted(tools):
+        lines.append(f"tool {name}={tools[name]}")
     for name in sorted(settings):
         lines.append(f"setting {name}={relative_text(values.get(name, ''))}")
     for name in sorted(passed):

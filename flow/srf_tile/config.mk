@@ -7,7 +7,9 @@ TILE_HOOKS := $(PROJECT_ROOT)/flow/srf_tile
 COMMON_HOOKS := $(PROJECT_ROOT)/flow/common
 
 # SOURCES
-export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell sed -e 's@//.*@@' $(PROJECT_ROOT)/rtl/files.f))
+# Only the tile's own RTL, so that a change to a file of the top alone reruns nothing in the tile.
+TILE_RTL = srf_pkg srf_clock_gate srf_read_tap srf_hop srf_tile
+export VERILOG_FILES = $(foreach name,$(TILE_RTL),$(PROJECT_ROOT)/rtl/$(name).sv)
 export TILE_SDC_DIR = $(PROJECT_ROOT)/sdc
 export SDC_FILE = $(TILE_SDC_DIR)/srf_tile_flow.sdc
 export SYNTH_HDL_FRONTEND = slang

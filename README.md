@@ -154,8 +154,12 @@ ASAP7 kit that the flow ships.
 delay, synthesis to GDS) runs only when the key of its inputs has changed
 since its last run: the settings of `config.mk` that it reads, the hooks and
 SDC files that these name and source, the RTL, the tile views that the top
-reads, and the key of the stage before it. `scripts/stage_key.py` writes the
-keys into `build/srf_tile/stages` and `build/srf_section/stages`, and
+reads, the thread count (`TILE_CORES` or `SECTION_CORES`), the versions of
+OpenROAD, of Yosys at synthesis and of KLayout at the final stage, a hash of
+the ORFS makefiles and scripts, and the key of the stage before it. ORFS runs
+the `openroad`, `yosys` and `klayout` found on PATH, or those given as
+`OPENROAD_EXE`, `YOSYS_EXE` and `KLAYOUT_CMD`. `scripts/stage_key.py` writes
+the keys into `build/srf_tile/stages` and `build/srf_section/stages`, and
 `make -n` lists exactly the stages that would run. A new setting in a
 `config.mk` goes into the list of the first stage that reads it, in
 `flow/tile.mk` or `flow/section.mk`. Until it is listed, it keys the first
