@@ -11,3 +11,9 @@ set_clock_uncertainty -hold 0 [get_clocks clk]
 # The clock reaches the tile from a section leaf buffer, at about the slew that the top's insertion
 # figure assumes. With an ideal edge the model's clock paths run a few ps early.
 set_input_transition 20 [get_ports clk]
+
+# No load on any port. write_timing_model sets the port loads aside, but not from parasitics reduced
+# before it runs, so every clocked output arc kept the 10 fF load and every input pin capacitance
+# gained it.
+set_load 0 [all_inputs]
+set_load 0 [all_outputs]

@@ -14,6 +14,8 @@ read_spef [file join $::env(RESULTS_DIR) 6_final.spef]
 set ::clock_tree_built 1
 read_sdc [file join $::env(TILE_SDC_DIR) srf_tile_views.sdc]
 set_propagated_clock [all_clocks]
+# Port loads set after the parasitics are timed wrongly until they are read again.
+read_spef [file join $::env(RESULTS_DIR) 6_final.spef]
 
 # WORST PATHS
 report_checks -path_delay min_max -digits 1
