@@ -313,6 +313,38 @@ skew between tiles are taken out in the clock tree, not in the channels.
 Long paths are fixed in the RTL while placed timing at SS is more than about
 5% of the period short.
 
+The tap requests need more hold margin inside the tile than its own sign-off
+asks for. The section takes their budgets from the mean register arrival,
+through a register in another tile whose clock path shares 230 to 264 ps of
+the tree with the capture's. Flat timing gives no common path credit for that
+reference, so the 5% early and late derates cost 0.1 of the shared path, 23.0
+to 26.4 ps, which the tile alone does not see. The 10 ps hold uncertainty is
+the same in both analyses. We derive the tile's request margin from the worst
+request path of run T6, which had +14.3 ps in the tile alone and -10.7 ps in
+flat timing:
+
+.. list-table:: Hold margin on the tap request inputs at FF
+   :header-rows: 1
+
+   * - term
+     - ps
+   * - tile alone after repair to the flow's 20 ps hold margin (T6)
+     - +14.3
+   * - shared clock path pessimism, worst tile
+     - -26.4
+   * - guard band for the repair's landing and the spread between copies
+     - -4.0
+   * - margin needed
+     - 16.1
+
+The tile's flow therefore repairs ``tap_wr_data``, ``tap_rd0_stream``,
+``tap_rd1_stream`` and ``tap_wr_stream`` against an input 16 ps earlier than
+the budget, which should leave about +4 ps in flat timing. The request
+enables are left out, because a hold buffer on an enable sits ahead of the
+request clock gate's enable and takes its setup time. The clock side is not
+used: the request gates already sit on their leaf buffer's input net, with
+the gated registers within 0.3 ps of the mean at SS.
+
 Test
 ----
 
