@@ -72,25 +72,45 @@ module srf_fabric_reset
       mask_shadow <= tap_mask;
   end
 
-  always_ff @(posedge clk) begin
+  logic            mask_loaded_next;
+
+  always_comb begin
     if (source_reset)
-      mask_loaded <= 1'b0;
+      mask_loaded_next = 1'b0;
     else if (mask_load)
-      mask_loaded <= 1'b1;
+      mask_loaded_next = 1'b1;
+    else
+      mask_loaded_next = mask_loaded;
+  end
+
+  always_ff @(posedge clk) begin
+    mask_loaded <= mask_loaded_next;
   end
 
   // RESET HOLD
+  // The release condition is registered from the next state of the counter and the mask flag, so the
+  // count's compare stays out of the one-cycle path to the relay copies. The fabric reset still
+  // asserts in the cycle of the source reset and releases in the same cycle as before.
   logic [HOLD_BITS-1:0] hold_count;
+  logic [HOLD_BITS-1:0] hold_count_next;
+  logic                 hold_pending;
   logic                 fabric_reset;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (source_reset)
-      hold_count <= RESET_HOLD_CYCLES;
+      hold_count_next = RESET_HOLD_CYCLES;
     else if (hold_count != '0)
-      hold_count <= hold_count - 1'b1;
+      hold_count_next = hold_count - 1'b1;
+    else
+      hold_count_next = hold_count;
   end
 
-  assign fabric_reset = source_reset | (hold_count != '0) | ~mask_loaded;
+  always_ff @(posedge clk) begin
+    hold_count   <= hold_count_next;
+    hold_pending <= (hold_count_next != '0) | ~mask_loaded_next;
+  end
+
+  assign fabric_reset = source_reset | hold_pending;
 
   // OUTPUTS
   // The output registers are the relay copies, one for each tile and end strip, which the floorplan
