@@ -26,3 +26,9 @@ set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 # without input drivers take 15 ps of that back. The flow repairs these inputs against an input 30 ps
 # earlier than sign-off's budget, which only adds margin.
 set_input_delay {*}$fabric -min -30 $requests
+
+# RESET RELAY
+# The relay copies take the fabric reset from the west strip up to half the section away in one cycle.
+# The flow repairs those legs against 60 ps more setup uncertainty, so that they keep at least 60 ps
+# at SS in sign-off and in flat timing, where run S10 left the east copy at +65.3 ps.
+set_clock_uncertainty -setup 90 [get_pins {u_relay_east/data_out*/CLK u_relay_west/data_out*/CLK gen_relay*/CLK}]
