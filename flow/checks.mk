@@ -3,7 +3,7 @@ FLAT_TILE_RESULTS := $(abspath build/srf_tile)/results/asap7/srf_tile/base
 FLAT_SECTION_RESULTS := $(abspath build/srf_section)/results/asap7/srf_section/base
 FLAT_TILES := u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7
 
-.PHONY: flat-timing flat-timing-test boundary-skew boundary-skew-test
+.PHONY: flat-timing flat-timing-test flat-slacks flat-slack-compare boundary-skew boundary-skew-test
 
 # INPUTS
 # The final netlists of both levels. Sign-off's own extraction, one SPEF a corner, is read where a
@@ -63,6 +63,37 @@ flat-timing-report:
 	mkdir -p $(FLAT_DIR)
 	-FLAT_REPORT='$(FLAT_REPORT)' $(call flat_session,timing,func,$(FLAT_REPORT_CORNER),$(FLAT_DIR)/report_$(FLAT_REPORT_CORNER).log,$(FLAT_TOP_NETLIST),$(FLAT_TILES))
 	sed -n '/^Startpoint/,/slack/p' $(FLAT_DIR)/report_$(FLAT_REPORT_CORNER).log
+
+# SLACK AGAINST ANOTHER BUILD
+# The worst path to every endpoint reached from outside its own tile, setup at SS and hold at FF, and
+# the endpoints whose setup slack fell by more than FLAT_SLACK_DROP ps against FLAT_SLACK_BASE, the
+# same SS table of another build.
+FLAT_SLACK_DROP ?= 20
+
+flat-slacks:
+	mkdir -p $(FLAT_DIR)
+	-FLAT_SLACKS=$(FLAT_DIR)/slacks_slow.tsv $(call flat_session,timing,func,slow,$(FLAT_DIR)/slacks_slow.log,$(FLAT_TOP_NETLIST),$(FLAT_TILES))
+	-FLAT_SLACKS=$(FLAT_DIR)/slacks_fast.tsv $(call flat_session,timing,func,fast,$(FLAT_DIR)/slacks_fast.log,$(FLAT_TOP_NETLIST),$(FLAT_TILES))
+	for corner in slow fast; do \
+		grep -q "^Flat timing, func at $$corner:" $(FLAT_DIR)/slacks_$$corner.log && test -s $(FLAT_DIR)/slacks_$$corner.tsv || exit 1; \
+	done
+
+# Endpoints are grouped by the instance or port at each end, with the count that fell, the largest
+# fall and the lowest slack left.
+flat-slack-compare:
+	test -s $(FLAT_SLACK_BASE)
+	test -s $(FLAT_DIR)/slacks_slow.tsv
+	awk -F'\t' -v drop=$(FLAT_SLACK_DROP) ' \
+		function owner(name) { if (name ~ /\//) { sub(/\/.*/, "", name); return name } sub(/\[.*/, "", name); return "port " name } \
+		NR == FNR { if (FNR > 1) base[$$1] = $$3; next } \
+		FNR == 1 { next } !($$1 in base) { fresh++; next } { matched++ } \
+		base[$$1] - $$3 > drop { group = owner($$2) " -> " owner($$1); count[group]++; \
+			if (!(group in fall) || base[$$1] - $$3 > fall[group]) fall[group] = base[$$1] - $$3; \
+			if (!(group in low) || $$3 < low[group]) { low[group] = $$3; worst[group] = $$1 } } \
+		END { for (group in count) printf "%8.1f %5d %8.1f  %-40s %s\n", low[group], count[group], fall[group], group, worst[group]; \
+			printf "%d endpoints matched, %d new\n", matched, fresh > "/dev/stderr"; if (matched == 0) exit 1 }' \
+		$(FLAT_SLACK_BASE) $(FLAT_DIR)/slacks_slow.tsv > $(FLAT_DIR)/slack_compare.txt
+	sort -n $(FLAT_DIR)/slack_compare.txt | sed '1i\  lowest count  largest  group (from -> to)               lowest endpoint'
 
 # The run must refuse a section in which one tile was read without its parasitics.
 flat-timing-test:

@@ -422,6 +422,25 @@ if { [info exists ::env(FLAT_REPORT)] && $::env(FLAT_REPORT) ne "" } {
     -format full_clock_expanded -digits 1
 }
 
+# SLACK BY ENDPOINT
+# FLAT_SLACKS names a table of the worst path to every endpoint that a path from outside its own tile
+# reaches, setup at SS and hold at FF, for comparing two builds.
+if { [info exists ::env(FLAT_SLACKS)] && $::env(FLAT_SLACKS) ne "" } {
+  set side [expr { $corner eq "fast" ? "min" : "max" }]
+  set table [open $::env(FLAT_SLACKS) w]
+  puts $table "endpoint\tstartpoint\t[expr { $side eq "min" ? "hold" : "setup" }]_slack_ps"
+  foreach end [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 \
+                 -unique_paths_to_endpoint] {
+    set start [get_full_name [[[$end path] start_path] pin]]
+    set pin [get_full_name [$end pin]]
+    if { [regexp {^(u_tile_\d+)/} $start -> start_tile] && [string match $start_tile/* $pin] } {
+      continue
+    }
+    puts $table [format "%s\t%s\t%.1f" $pin $start [sta::time_sta_ui [$end slack]]]
+  }
+  close $table
+}
+
 # SUMMARY
 set elapsed [expr { [clock seconds] - $started }]
 puts "Flat $check, $mode at $corner: [expr { $failures ? "FAIL" : "PASS" }], $failures of $checks checks failed,\
