@@ -47,6 +47,18 @@ proc clock_move { iterms net } {
   }
 }
 
+# The mean of the centres of the instances of iterms.
+proc clock_centre { iterms } {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
+  }
+  return [list [expr { $x / [llength $iterms] }] [expr { $y / [llength $iterms] }]]
+}
+
 # TILES AND STRIPS
 set tiles {}
 foreach inst [$block getInsts] {
@@ -170,18 +182,100 @@ set east_leaf [clock_buffer clk_leaf_east [expr { $east_x + [$buffer_master getW
 
 # STRIP DELAYS
 # The end strips and the north registers sit beside tile registers, so their clock copies the tile's
-# insertion delay: a chain of the tree's buffer type from the leaf, then for the end strips a tree
-# that the tree builder balances. The chain lengths are set from the tile's database.
-set tile_box [[lindex $tiles 0] getBBox]
-set west_tap [clock_chain clk_delay_west $::env(SECTION_CLOCK_WEST_DELAY) [expr { $west_x - [$buffer_master getWidth] * 4 }] \
-  [expr { ($north_west + [$tile_box xMin]) / 2 }] $leaf_y $west_leaf $::env(SECTION_CLOCK_WEST_LAST)]
-set east_right [$core xMax]
-set east_tap [clock_chain clk_delay_east $::env(SECTION_CLOCK_EAST_DELAY) [expr { $east_x + [$buffer_master getWidth] * 4 }] \
-  [expr { ([[[lindex $tiles end] getBBox] xMax] + $east_right) / 2 }] $leaf_y $east_leaf $::env(SECTION_CLOCK_EAST_LAST)]
+# insertion delay: a chain of the tree's buffer type from the leaf, then for the end strips a tree of
+# their own. The chain lengths are set from the tile's database.
+# An end strip's chain runs from its leaf along the leaf row and down the strip to the centre of the
+# strip's registers, where its tree's root stands. Its last buffer sits at the given share of that
+# route and the others are evenly spaced before it, so that the chain's wire is cut where its delay
+# is wanted and not left as one run in front of the root.
+proc strip_chain { prefix count share leaf_x leaf_y sinks input_net last_cell } {
+  lassign [clock_centre $sinks] centre_x centre_y
+  set across [expr { abs($centre_x - $leaf_x) }]
+  set route [expr { $across + abs($centre_y - $leaf_y) }]
+  set net $input_net
+  for {set index 0} {$index < $count} {incr index} {
+    set distance [expr { $route * $share * ($index + 1) / $count }]
+    if { $distance <= $across } {
+      set x [expr { $leaf_x + ($centre_x > $leaf_x ? 1 : -1) * $distance }]
+      set y $leaf_y
+    } else {
+      set x $centre_x
+      set y [expr { $leaf_y + ($centre_y > $leaf_y ? 1 : -1) * ($distance - $across) }]
+    }
+    set net [clock_buffer ${prefix}_$index $x $y $net [expr { $index == $count - 1 ? $last_cell : "" }]]
+  }
+  return $net
+}
+
+set west_tap [strip_chain clk_delay_west $::env(SECTION_CLOCK_WEST_DELAY) $::env(SECTION_CLOCK_WEST_SHARE) \
+  [expr { $west_x - [$buffer_master getWidth] * 2 }] $leaf_y [dict get $sinks west] $west_leaf $::env(SECTION_CLOCK_WEST_LAST)]
+set east_tap [strip_chain clk_delay_east $::env(SECTION_CLOCK_EAST_DELAY) $::env(SECTION_CLOCK_EAST_SHARE) \
+  [expr { $east_x + [$buffer_master getWidth] * 2 }] $leaf_y [dict get $sinks east] $east_leaf $::env(SECTION_CLOCK_EAST_LAST)]
 clock_move [dict get $sinks west] $west_tap
 clock_move [dict get $sinks east] $east_tap
 $west_tap rename clk_tap_west
 $east_tap rename clk_tap_east
+
+# STRIP TREES
+# Each end strip's registers get a tree built here in the tile's proportions: leaves of about 30
+# registers at the centre of their group, nine leaves to a quarter buffer and two quarters to a half,
+# all split along the strip. The tree builder's second level cut the strip's 14 um width in two
+# instead, which left its quarters 28 um tall with 8 to 12 leaves each, and in run S8 the west strip's
+# leaves 1.5 to 11.3 ps after their tile 0 partners at SS.
+# Clock gates get a buffer of their own beside the root, because the tree that the tree builder grows
+# below a gate is about as deep as a half, a quarter and a leaf. On S8's placement the mask shadow's
+# registers came 60 ps after the west strip's at FF (118 at SS) with the gate on a leaf. With the
+# gate on the root's net, its 39 um run spread the strip's leaves 2 ps further.
+proc strip_tree { name tap } {
+  set sinks {}
+  set gates {}
+  foreach iterm [$tap getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    } elseif { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      lappend gates $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  set sinks [lsort -command {apply {{a b} { expr { [lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1] } }}} $sinks]
+  set count [llength $sinks]
+  set quarters {}
+  set leaf_index 0
+  for {set quarter 0} {$quarter < 4} {incr quarter} {
+    set members [lrange $sinks [expr { $quarter * $count / 4 }] [expr { ($quarter + 1) * $count / 4 - 1 }]]
+    set leaves [expr { max(1, round([llength $members] / 30.0)) }]
+    set groups {}
+    for {set leaf 0} {$leaf < $leaves} {incr leaf} {
+      lappend groups [lrange $members [expr { $leaf * [llength $members] / $leaves }] \
+        [expr { ($leaf + 1) * [llength $members] / $leaves - 1 }]]
+    }
+    lappend quarters [list [clock_centre $members] $groups]
+  }
+  set root_xy [clock_centre $sinks]
+  set root [clock_buffer clk_${name}_root {*}$root_xy $tap]
+  if { [llength $gates] } {
+    clock_move $gates [clock_buffer clk_${name}_gate {*}$root_xy $tap]
+  }
+  foreach half {0 1} {
+    lassign [lindex $quarters [expr { 2 * $half }] 0] x0 y0
+    lassign [lindex $quarters [expr { 2 * $half + 1 }] 0] x1 y1
+    set half_net [clock_buffer clk_${name}_half_$half [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }] $root]
+    foreach quarter [list [expr { 2 * $half }] [expr { 2 * $half + 1 }]] {
+      lassign [lindex $quarters $quarter] xy groups
+      set quarter_net [clock_buffer clk_${name}_quarter_$quarter {*}$xy $half_net]
+      foreach group $groups {
+        set leaf_net [clock_buffer clk_${name}_leaf_$leaf_index {*}[clock_centre $group] $quarter_net]
+        clock_move $group $leaf_net
+        incr leaf_index
+      }
+    }
+  }
+  return $leaf_index
+}
+
+set west_leaves [strip_tree west $west_tap]
+set east_leaves [strip_tree east $east_tap]
 
 foreach leaf $leaf_nets pin $tile_pins inst $tiles {
   regexp {(\d+)$} [$inst getName] -> index
@@ -230,26 +324,25 @@ foreach net [$block getNets] {
 }
 
 # LEGAL AND HELD
-# The tree builder moves the driver of a net that it builds into the middle of its sinks, and with no
-# delay chain that driver is an end strip's leaf. The trunk, the tree and the leaves are legalized
-# and then held, so that every leaf keeps its input wire.
+# The trunk, the tree, the leaves and the end strips' chains and trees are legalized and then held, so
+# that the tree builder and the legalizers after it leave every buffer's input wire as placed.
 detailed_placement
 set held 0
 foreach inst [$block getInsts] {
-  if { [regexp {^clk_(trunk|root|repeater|branch|leaf)} [$inst getName]] } {
+  if { [regexp {^clk_(trunk|root|repeater|branch|leaf|delay_west|delay_east|west|east)} [$inst getName]] } {
     $inst setPlacementStatus FIRM
     incr held
   }
 }
 
 # TREE BUILDER
-# It builds only below the taps, so the trunk above stays as placed. The mask shadow's gated clock
-# is listed too, because a net that is not listed gets no tree.
+# It builds only the mask shadow's gated clock, which is listed because a net that is not listed gets
+# no tree. Everything above it stays as placed.
 set gated [[[$block findInst u_fabric_reset/u_shadow_gate/u_icg] findITerm GCLK] getNet]
-set ::env(CTS_ARGS) [concat $::env(SECTION_CTS_ARGS) [list -clk_nets [list clk_tap_west clk_tap_east [$gated getName]]]]
+set ::env(CTS_ARGS) [concat $::env(SECTION_CTS_ARGS) [list -clk_nets [list [$gated getName]]]]
 puts [format "Clock trunk: %d buffers to the root at x = %.3f um, %d leaves, %d trunk, tree and leaf buffers held" \
   [expr { $trunk_count + 1 }] [expr { double($centre) / $dbu }] [expr { [llength $leaf_nets] + 2 }] $held]
-puts "Clock taps: west [llength [dict get $sinks west]] sinks after $::env(SECTION_CLOCK_WEST_DELAY) buffers,\
-  east [llength [dict get $sinks east]] after $::env(SECTION_CLOCK_EAST_DELAY),\
+puts "Clock taps: west [llength [dict get $sinks west]] sinks after $::env(SECTION_CLOCK_WEST_DELAY) buffers\
+  on $west_leaves leaves, east [llength [dict get $sinks east]] after $::env(SECTION_CLOCK_EAST_DELAY) on $east_leaves,\
   north registers after $::env(SECTION_CLOCK_NORTH_DELAY)"
 puts "Ring clock: [llength $ring_sinks] sinks on $groups leaf buffers in PD_AON"

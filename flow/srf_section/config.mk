@@ -94,21 +94,24 @@ export PRE_DETAIL_PLACE_TCL = $(SECTION_HOOKS)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SECTION_HOOKS)/place_report.tcl
 
 # CLOCK TREE
-# The clk trunk and its balanced tree are placed by the hook, and the tree builder works only below
-# the end strips' taps. Every clock buffer is the tile tree's own type, so that all branches track the
-# tiles' trees from SS to FF. The delay chains copy the tile's insertion delay for the end strips
-# (with their own trees) and for the north registers (without), in buffers of that type. The last
-# buffer of each end strip's chain trims its delay in steps smaller than a buffer: in run S7, against
-# its tiles' registers, the west strip came 15 ps late at SS (10 at FF) after two buffers and the east
-# strip 10 ps early (4 at FF) after three. On S7's database one buffer less in the west saves about
-# 27 ps at SS (13 at FF) and a BUFx10 ends it 7.5 ps later (3 at FF), and a BUFx2 ends the east
-# chain 9.5 ps later (2.4 at FF).
+# The clk trunk, its balanced tree and the end strips' trees are placed by the hook, and the tree
+# builder builds only the mask shadow's gated clock. Every clock buffer is the tile tree's own type,
+# so that all branches track the tiles' trees from SS to FF. The delay chains copy the tile's
+# insertion delay for the end strips and for the north registers, in buffers of that type.
+# An end strip's chain is held on its route from the leaf to the root of the strip's tree, with its
+# last buffer at the given share of the route. The share moves the strip by wire delay, the same
+# in ps at SS and FF, and the last buffer's size by cell delay: a BUFx5 there adds about 2.5 times
+# as much at SS as at FF, a BUFx12f stage 1.8 times. Against S8's own hook, clock arrivals estimated
+# after the tree on S8's placement put the west strip 6.7 ps earlier at SS (6.9 at FF) and the east
+# strip 3.8 ps earlier (2.0 at FF).
 export SECTION_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 export SECTION_CLOCK_TRUNK_BUFFERS = 4
 export SECTION_CLOCK_WEST_DELAY = 1
-export SECTION_CLOCK_EAST_DELAY = 3
-export SECTION_CLOCK_WEST_LAST = BUFx10_ASAP7_75t_R
+export SECTION_CLOCK_EAST_DELAY = 2
+export SECTION_CLOCK_WEST_LAST = BUFx5_ASAP7_75t_R
 export SECTION_CLOCK_EAST_LAST = BUFx2_ASAP7_75t_R
+export SECTION_CLOCK_WEST_SHARE = 0.5
+export SECTION_CLOCK_EAST_SHARE = 1.0
 export SECTION_CLOCK_NORTH_DELAY = 9
 export SECTION_RING_CLOCK_LEAVES = 3
 export SECTION_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_R \
