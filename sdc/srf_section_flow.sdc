@@ -20,13 +20,6 @@ set_false_path -through [get_pins u_tile_*/scan_en_out]
 # clock of the enable's input delay. That branch is static in both sign-off modes as well.
 set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 
-# TAP REQUESTS
-# Flat timing of runs S4 and S5 read hold on the requests into the tiles' registers behind the
-# request clock gates at -5.4 ps at FF, where the tiles' views then gave the top +40 ps. Views
-# without input drivers take 15 ps of that back. The flow repairs these inputs against an input 30 ps
-# earlier than sign-off's budget, which only adds margin.
-set_input_delay {*}$fabric -min -30 $requests
-
 # RESET RELAY
 # The relay copies take the fabric reset from the west strip up to half the section away in one cycle.
 # The flow repairs those legs against 60 ps more setup uncertainty, so that they keep at least 60 ps
