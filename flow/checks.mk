@@ -3,7 +3,7 @@ FLAT_TILE_RESULTS := $(abspath build/srf_tile)/results/asap7/srf_tile/base
 FLAT_SECTION_RESULTS := $(abspath build/srf_section)/results/asap7/srf_section/base
 FLAT_TILES := u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7
 
-.PHONY: flat-timing flat-timing-test flat-slacks flat-slack-compare boundary-skew boundary-skew-test
+.PHONY: flat-timing flat-timing-test flat-slacks flat-slack-compare view-report boundary-skew boundary-skew-test
 
 # INPUTS
 # The final netlists of both levels. Sign-off's own extraction, one SPEF a corner, is read where a
@@ -63,6 +63,21 @@ flat-timing-report:
 	mkdir -p $(FLAT_DIR)
 	-FLAT_REPORT='$(FLAT_REPORT)' $(call flat_session,timing,func,$(FLAT_REPORT_CORNER),$(FLAT_DIR)/report_$(FLAT_REPORT_CORNER).log,$(FLAT_TOP_NETLIST),$(FLAT_TILES))
 	sed -n '/^Startpoint/,/slack/p' $(FLAT_DIR)/report_$(FLAT_REPORT_CORNER).log
+
+# PATH ON THE TILE VIEWS
+# The worst path to VIEW_REPORT (endpoint pins) at SS, or at FF for hold, timed as the top's sign-off
+# times it: the top's netlist and SPEF with the tile's Liberty view.
+VIEW_REPORT_CORNER ?= slow
+
+view-report:
+	mkdir -p $(FLAT_DIR)
+	VIEW_LIBS="$$($(call FLAT_LIBRARIES,$(VIEW_REPORT_CORNER))) $(abspath build/srf_tile/views)/srf_tile_$(VIEW_REPORT_CORNER).lib" \
+	VIEW_TOP_NETLIST=$(FLAT_TOP_NETLIST) VIEW_TOP_SPEF=$(FLAT_TOP_SPEF_$(VIEW_REPORT_CORNER)) \
+	VIEW_SDC=$(abspath sdc/srf_section_func.sdc) VIEW_REPORT='$(VIEW_REPORT)' \
+	VIEW_PATH_DELAY=$(if $(filter fast,$(VIEW_REPORT_CORNER)),min,max) \
+	sta -no_init -no_splash -threads 4 -exit scripts/view_report.tcl > $(FLAT_DIR)/view_report_$(VIEW_REPORT_CORNER).log 2>&1
+	sed -n '/^Startpoint/,/slack/p' $(FLAT_DIR)/view_report_$(VIEW_REPORT_CORNER).log
+	grep -q "slack" $(FLAT_DIR)/view_report_$(VIEW_REPORT_CORNER).log
 
 # SLACK AGAINST ANOTHER BUILD
 # The worst path to every endpoint reached from outside its own tile, setup at SS and hold at FF, and
