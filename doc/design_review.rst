@@ -164,3 +164,83 @@ covers it. Rows S1 to S3 come from a second reading of the plan.
        tiles, so the first accepted request already sees the mask.
      - bench run with a masked hop requested in the first accepted cycle
        after a reset; the four-state power-down and shared-rail simulations
+
+Release 1.1 review
+------------------
+
+The closure plan for release 1.1 (flat hold on the tap requests, the fabric
+reset's relay leg, the end strips' skew and the tile views' output arcs) was
+read against the landed design and its run records before the work, looking
+for fixes that would not work or would break something else. Row V6 comes
+from reading the reset change against the specification's Reset timing
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The tile's request hold margin was to be judged by flat timing
+       alone, but the same tile rebuild moved the boundary between tiles 0
+       and 1 from 9.1 to 11.0 ps (run S9).
+     - high
+     - Each margin was judged with flat timing and the skew mode at SS and
+       FF in run S8's top. At 13 ps tiles 1 and 2 reached -10.5 ps, at
+       16 ps every tile boundary stayed within 9.2 ps, so no hop stripe was
+       rebalanced.
+     - flat timing and boundary skew of T9a and T9b in S8's top (run T9),
+       and of the release build
+   * - V2
+     - Registering ``fabric_rst_n_next`` in the west strip would move the
+       clear of every valid bit from A+4 to A+5.
+     - high
+     - Only the release condition is registered, from the counter's and the
+       mask flag's next state. The assertion stays combinational from the
+       synchronizer outputs, so A+4 and E+36 both stay.
+     - signoff's bench reset tests (each reset alone, in mid-traffic,
+       during the hold, with an access in the first accepted cycle) and the
+       model comparison; run S10
+   * - V3
+     - Moving ``u_relay_east``'s region alone would leave it on tile 4's
+       north clock tap, which has no tree, so its clock net would span a
+       tile pitch (run S5 missed the clock slew limit that way).
+     - high
+     - Not needed: with the release registered the leg had +65.3 ps in flat
+       timing on S8's tile, and the flow now repairs the relay legs against
+       60 ps more setup uncertainty. ``u_relay_east`` keeps its region and
+       its tap.
+     - the relay leg's setup at global route and in flat timing (run S10)
+       and at sign-off in the release build
+   * - V4
+     - The section model's tap outputs read about 41 ps pessimistic at SS
+       while its stream outputs agreed within 3.6 ps, so the excess was not
+       a second derate.
+     - medium
+     - The tile views were written with the 10 fF port loads of the
+       functional constraints folded into the reduced parasitics. They now
+       set no port load and read the SPEF again after the constraints.
+     - run H1 (view against flat timing, one tap output); ``make handoff``
+       on the release build
+   * - V5
+     - About 12 ps of tile margin would leave about 1 ps on the worst request
+       path if the tile's repair lands as in T6.
+     - medium
+     - The plan derives the margin with a 4 ps guard band: 16 ps.
+     - flat timing at FF of T9b in S8's top (worst request data path
+       +9.9 ps) and of the release build
+   * - V6
+     - The registered release must not change the cycle in which the
+       fabric leaves reset, and ``hold_pending`` has no reset of its own, so
+       it is unknown until the first source reset.
+     - medium
+     - ``hold_pending`` loads from the same next-state terms as the counter
+       and the mask flag, so it equals their old combination from the first
+       cycle after any source reset. Before that the counter is unknown too,
+       and the fabric reset is asserted by the source reset itself.
+     - signoff's bench as for V2; the four-state reset simulations on the
+       RTL and on the routed netlists of the release build

@@ -251,3 +251,80 @@ record says so.
      - 1,895, tiles excluded
      - e9a3c39
      - :doc:`s9_make_signoff`
+   * - K1
+     - both
+     - stage keys listed by ``make -n`` on E1's copied results
+     -
+     -
+     -
+     -
+     -
+     -
+     - c32bf21
+     - :doc:`k1_stage_keys`
+   * - H1
+     - both
+     - tile views against flat timing on S8's databases
+     -
+     -
+     -
+     -
+     -
+     -
+     - 4b8d2d6
+     - :doc:`h1_tile_view_arcs`
+   * - T9a
+     - tile
+     - views, flat timing and skew in S8's top (13 ps request margin)
+     - +47.3
+     - 0
+     - +16.1 (flat +3.4; tiles 1 and 2 at -10.5 ps skew)
+     - 0
+     - 0
+     - 4,114
+     - 4b8d2d6 with 13 ps
+     - :doc:`t9_tile_request_margin`
+   * - T9b
+     - tile
+     - views, flat timing and skew in S8's top (16 ps request margin)
+     - +46.1
+     - 0
+     - +15.3 (flat +3.9)
+     - 0
+     - 0
+     - 4,116
+     - 38a9c0c
+     - :doc:`t9_tile_request_margin`
+   * - S10
+     - top
+     - GDS on S8's tile, flat slack tables (registered release)
+     - +32.7
+     - 0
+     - -32.1 (flow; requests)
+     - 0
+     - 0
+     - 1,893, tiles excluded
+     - eb537bf
+     - :doc:`s10_reset_release`
+   * - S11
+     - top
+     - GDS on T9b's tile, flat timing and skew
+     - +36.3
+     - 0
+     - -28.5 (flow; requests)
+     - 0
+     - 0
+     - 2,032, tiles excluded
+     - 2abcd0c
+     - :doc:`s11_section_closure`
+   * - S11b
+     - top
+     - GDS on T9b's tile, sign-off timing, flat timing and skew
+     - +40.5 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - 0
+     - 0
+     - 1,895, tiles excluded
+     - 8799e5d
+     - :doc:`s11_section_closure`
