@@ -116,7 +116,11 @@ and end strip has its own relay, placed above the tile halfway to its load
 (the relays for tiles 2k and 2k+1 above tile k, the east strip's above tile
 4), so no wire from the west strip crosses more than half the section in
 one cycle. Run S2, with a single register in the west strip, lost 60 ps of
-setup on those 650 to 800 um wires once extracted.
+setup on those 650 to 800 um wires once extracted. The release condition
+(hold count expired and mask reloaded) is itself registered one cycle early
+from the counter's next state, so that the leg to the relays starts at the
+synchronizers and that register, with no compare in front of the wire. The
+reset still asserts combinationally from the synchronizer outputs.
 A masked hop neither reads nor writes, also in its first cycle after reset.
 
 Power domains
@@ -162,12 +166,16 @@ boundary within 10 ps. ``ring_clk`` has its own small tree inside ``PD_AON``.
 The tile's insertion from its ``clk`` pin is 206 ps at SS and 115 ps at FF
 (run T6). Its request and read tap clock gates hang one level above the leaf
 buffers, so the registers behind them arrive with the rest, and its views
-carry the 5% OCV in their input checks. In the top, the west strip's chain is
-one buffer ending in a BUFx10 and the east strip's three buffers ending in a
-BUFx2, and the north registers' chain nine buffers. Run S8 gave 647 ps of
-insertion at SS (482 at TT, 385 at FF), every tile boundary within 9.1 ps,
-and the west strip's register pairs up to 15.8 ps apart, because that
-strip's own tree spreads its 1,057 registers over 14 ps.
+carry the 5% OCV in their input checks. In the top, each end strip's chain
+is placed along its route from the leaf to its strip tree's root and held
+there. Left to the tree builder, the west chain ended in one 90 um run with
+11.8 ps of wire delay, the same at SS and FF, and the west strip came 6.4 ps
+after tile 0 at SS and 6.6 ps at FF in run S8. The strip trees are built like the tile's: leaves of
+about 30 registers, nine to a quarter buffer, two quarters to a half, split
+along the strip. The west chain is one BUFx5 halfway along its route, the
+east chain two buffers ending in a BUFx2 at the root, and the north
+registers' chain nine buffers. Run S11b put every register pair within 9.3 ps
+at both end strips and every tile boundary within 9.0 ps.
 
 Port delays count from the mean arrival of the clock at the section's own
 registers. The slices above and the neighbouring sections must be clocked
