@@ -59,7 +59,9 @@ export SECTION_NORTH_ROWS = 15
 # Rows of the west strip below the north strip that hold the fabric reset with the rows above it.
 export SECTION_CONTROL_ROWS = 20
 export SECTION_STRIP_UTILIZATION = 50
-export SECTION_AON_UTILIZATION = 25
+# PD_AON is 7.776 um wide in the frozen outline, which its cells filled to 24.9% at the freeze.
+export SECTION_AON_WIDTH = 7.776
+export SECTION_AON_UTILIZATION = 30
 export SECTION_WELL_GAP = 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.27

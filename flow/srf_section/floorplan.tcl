@@ -106,13 +106,19 @@ set core_height [expr { $core_top - $core_bottom }]
 
 # STRIP WIDTHS
 # Each end strip spans the core's full height. Its width holds its cells at the strip utilization, plus
-# the row halo that keeps it off the tile. PD_AON is filled less, because its cells must all stay inside
-# its fence as buffers are added, and it is kept apart from the switched rows by a well gap.
+# the row halo that keeps it off the tile. PD_AON keeps the frozen outline's width, since a width taken
+# from its synthesized area moved the tile row and the die by a site when synthesis gave it 2 um2
+# more. Its cells must fill no more than its utilization limit, because they must all stay inside its
+# fence as buffers are added, and it is kept apart from the switched rows by a well gap.
 set strip_utilization [expr { $::env(SECTION_STRIP_UTILIZATION) / 100.0 }]
-set aon_utilization [expr { $::env(SECTION_AON_UTILIZATION) / 100.0 }]
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set well_gap $::env(SECTION_WELL_GAP)
-set aon_width [up_to [expr { $aon_area / ($aon_utilization * $core_height) }] $site_width]
+set aon_width $::env(SECTION_AON_WIDTH)
+set aon_fill [expr { 100.0 * $aon_area / ($aon_width * $core_height) }]
+if { $aon_fill > $::env(SECTION_AON_UTILIZATION) } {
+  error [format "PD_AON cells fill %.1f%% of its %.3f um width, over the limit of %s%%" $aon_fill $aon_width \
+    $::env(SECTION_AON_UTILIZATION)]
+}
 set west_width [up_to [expr { $west_area / ($strip_utilization * $core_height) + $halo_x }] $site_width]
 set east_width [up_to [expr { $east_area / ($strip_utilization * $core_height) + $halo_x }] $site_width]
 
@@ -151,8 +157,8 @@ set north_tracks [expr { int($north_height * $dbu / [layer_pitch M4]) + int($nor
 # REPORT
 puts [format "Section: tile %.3f x %.3f um, %d tiles at a pitch of %.3f um, channels %.3f um (target %.1f, limit %.1f)" \
   $tile_width $tile_height $tile_count $tile_pitch $channel $::env(SECTION_CHANNEL) $::env(SECTION_CHANNEL_MAX)]
-puts [format "Section: PD_AON strip %.3f um wide for %.1f um2 (%d port buffers) at %s%%, well gap %.3f um" \
-  $aon_width $aon_area $aon_port_count $::env(SECTION_AON_UTILIZATION) $well_gap]
+puts [format "Section: PD_AON strip %.3f um wide for %.1f um2 (%d port buffers), %.1f%% full (limit %s%%), well gap %.3f um" \
+  $aon_width $aon_area $aon_port_count $aon_fill $::env(SECTION_AON_UTILIZATION) $well_gap]
 puts [format "Section: west strip %.3f um wide for %.1f um2 (%d port buffers) at %s%% plus a %.3f um halo" \
   $west_width $west_area $west_port_count $::env(SECTION_STRIP_UTILIZATION) $halo_x]
 puts [format "Section: east strip %.3f um wide for %.1f um2 (%d port buffers) at %s%% plus a %.3f um halo" \
