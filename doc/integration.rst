@@ -57,10 +57,10 @@ edge in the west column). Under the mirror a site at x moves to
      - ``VDD_SW``
      - ``VSS``
 
-Measured at the sustained workload's power in run S8 (section 179.9 mW at
-TT, of which 8 x 20.66 mW in the tiles), the static drop from the bumps is
-1.77% on ``VDD_SW``, 1.79% on ``VSS`` and 0.65% on ``VDD_AON``, against the
-top's share of 1.9%; the tile adds at most 0.381% (run T6).
+Measured at the sustained workload's power in run E3 (section 177.9 mW at
+TT, of which 8 x 20.75 mW in the tiles), the static drop from the bumps is
+1.69% on ``VDD_SW``, 1.79% on ``VSS`` and 0.66% on ``VDD_AON``, against the
+top's share of 1.9%; the tile adds at most 0.383%.
 
 Clocks
 ------
@@ -76,7 +76,7 @@ Clocks
 
 Insertion delay from each clock port to the register nearest the mean
 arrival at the section's own registers, as the hand-off SDC states it for the
-routed section of run S8 (each corner in its own session, with the hand-off
+routed section of run E3 (each corner in its own session, with the hand-off
 SPEF). The tiles' registers are not in that mean, since the top's timing
 reads them through their views; in flat timing of the same layout they
 arrive within a few ps of it.
@@ -89,13 +89,13 @@ arrive within a few ps of it.
      - TT
      - FF
    * - ``clk``
-     - 647.2 ps
-     - 481.8 ps
-     - 385.3 ps
+     - 642.0 ps
+     - 476.3 ps
+     - 380.2 ps
    * - ``ring_clk``
      - 117.9 ps
-     - 84.5 ps
-     - 65.9 ps
+     - 84.6 ps
+     - 66.1 ps
 
 Port budgets count from that reference: 350 ps of the cycle for stream inputs
 and outputs, 450 ps for the north request inputs, and 4 ns for the ring,
@@ -139,11 +139,11 @@ Test
   ``pwr_sw_enable`` high and the clamps open, so the always-on chain can
   shift without switching the rail.
 - Eight main chains run from ``scan_in[i]`` to ``scan_out[i]`` on ``clk``,
-  4,968 flops each (4,970 for chain 7), and one always-on chain of 93 flops
+  4,968 flops each (4,971 for chain 7), and one always-on chain of 93 flops
   from ``scan_in_aon`` to ``scan_out_aon`` on ``ring_clk``. Each main chain
   passes through two segments of every tile in order from west to east and
   back, and inverts an even number of times; the always-on chain inverts an
-  odd number of times. The scan shift simulation of run S8 shifted every
+  odd number of times. The scan shift simulation of run E3 shifted every
   chain intact, the always-on chain also with ``PD_SW`` unknown.
 - ``scan_en`` is shared by all chains. It is buffered in ``PD_AON`` for the
   always-on chain, and for the main chains it passes through the eight tiles
@@ -239,24 +239,30 @@ counts the OCV on them twice, which is pessimistic.
 
 The tile's views are written by the same procedure, from
 ``sdc/srf_tile_views.sdc``, which keeps the tile's 5% derates and sets no
-uncertainty. Only their setup and hold checks are replaced. The top derates
-the tile's clocked output and feedthrough arcs itself when it reads a view,
-so those arcs and the clock tree path arcs stay as written and the OCV is
-counted once.
+uncertainty, no input driver and no port load. Only their setup and hold
+checks are replaced. The top derates the tile's clocked output and
+feedthrough arcs itself when it reads a view, so those arcs and the clock
+tree path arcs stay as written and the OCV is counted once. The views session
+reads the tile's SPEF again after its constraints, because parasitics reduced
+while a port load was set keep that load in every arc that
+``write_timing_model`` writes (run H1).
 
 Note that each clocked output arc holds one table, the late arrival. Hold at
 the chip level on the section's outputs (the other block's input) must
 therefore be taken from the netlist and SPEF, not from the model.
 
-On the databases of run S8, whose tile views carry their OCV, the model's
-arcs of the 15 measured ports came out against flat timing of both routed
-netlists as below (model less flat, in ps, smallest and largest of each
-group; ``make handoff``). Checks at ports whose paths stay in the top level
-agree exactly. At the tap inputs the model's hold checks lie from 14.5 ps
-smaller to 4.1 ps larger than flat timing's at SS and within 4.6 ps at FF
-(on run S6's views without OCV they were 10 to 31 ps smaller). The tap
-outputs' late delay is 21 to 44 ps pessimistic, since the top derates the
-tile's clocked outputs on top of their own path.
+On the databases of run E3, the model's arcs of the 15 measured ports came
+out against flat timing of both routed netlists as below (model less flat, in
+ps, smallest and largest of each group; ``make handoff``). Checks at ports
+whose paths stay in the top level agree exactly, and the late delay of every
+stream, ring and tap output within 2.3 ps. The tap input checks are the
+exception: the model's setup checks lie 4.9 to 21.9 ps below flat timing's at
+SS (optimistic) and its hold checks 3.8 to 14.8 ps above (pessimistic). Each
+request input of the tile now passes the hold buffers of its request margin
+first, and the tile's view times them from an ideal input edge, while in the
+section the port buffer drives them with its own slew. The chip-level
+timing of the request inputs should therefore keep 22 ps of setup margin at
+SS, or take the netlist and SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -270,22 +276,22 @@ tile's clocked outputs on top of their own path.
      - 0.0
      - 0.0
    * - stream and ring outputs, late delay
-     - -3.6 to -0.4
-     - -3.6 to -0.5
-     - -4.6 to -0.5
+     - -1.6 to -0.4
+     - -1.5 to -0.4
+     - -1.5 to -0.4
    * - tap inputs, setup
-     - -4.1 to +17.8
-     - -4.3 to +11.4
-     - -3.7 to +6.8
+     - -21.9 to -4.9
+     - -12.4 to -5.1
+     - -7.1 to -4.5
    * - tap inputs, hold
-     - -14.5 to +4.1
-     - -7.6 to +4.5
-     - -4.6 to +3.8
+     - +3.8 to +14.8
+     - +4.4 to +10.6
+     - +3.9 to +6.9
    * - tap outputs, late delay
-     - +43.1 to +43.6
-     - +29.3 to +29.4
-     - +21.0 to +21.3
+     - +0.1 to +0.7
+     - +2.1 to +2.2
+     - +2.1 to +2.3
    * - every output, early delay
-     - +36.8 to +156.7
-     - +25.2 to +112.7
-     - +18.6 to +86.4
+     - +37.0 to +121.6
+     - +25.0 to +88.3
+     - +16.4 to +68.5

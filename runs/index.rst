@@ -328,3 +328,36 @@ record says so.
      - 1,895, tiles excluded
      - 8799e5d
      - :doc:`s11_section_closure`
+   * - E2
+     - both
+     - ``make signoff`` on 8799e5d, stopped in the top's routing (die over its bound)
+     - +46.1 (tile, sign-off)
+     - 0
+     - +15.3 (tile)
+     -
+     -
+     - 4,116 (tile)
+     - 8799e5d
+     - :doc:`e2_release_stopped`
+   * - S12
+     - top
+     - GDS on E2's tile, flat timing, skew, slack tables and hand-off (same top as E3)
+     - +37.9
+     - 0
+     - +1.0 (flow)
+     - 0
+     - 0
+     - 1,897, tiles excluded
+     - 19c4663
+     - :doc:`e3_release`
+   * - E3
+     - both
+     - ``make signoff`` from a clean checkout (release 1.1), release runs, hand-off
+     - +37.7 (top), +46.1 (tile), sign-off
+     - 0
+     - +1.8 (top), +15.3 (tile)
+     - 0
+     - 0
+     - 1,897 (top, tiles excluded), 4,116 (tile)
+     - 19c4663
+     - :doc:`e3_release`

@@ -5,8 +5,10 @@ S11 and S11b built the top from synthesis at 8 threads on run T9b's tile
 (copied and stamped), with the registered release (eb537bf), the relay legs'
 flow margin (ee0a900) and the end strips' held chains and hand-built trees
 (2abcd0c). Both were judged with ``make boundary-skew flat-timing`` on the
-flow's own SPEF. S11b, at commit 8799e5d, has the flow inputs of the release
-build; it differs from S11 only in the top's flow constraints.
+flow's own SPEF. S11b, at commit 8799e5d, has the flow inputs of the first
+release run (E2); it differs from S11 only in the top's flow constraints.
+Both took the die that E2 then showed to be one site too wide (826.794 um),
+so their figures are of that layout, not of release 1.1's.
 
 The top's extra request margin
 ------------------------------

@@ -5,35 +5,35 @@ srf_section,bench_latency_min_cycles,34
 srf_section,bench_westbound_bits_per_cycle,512
 srf_section,bench_workload_end_ns,3468
 srf_section,bench_workload_start_ns,468
-srf_section,cell_area_um2,1892.54
+srf_section,cell_area_um2,1896.8
 srf_section,core_area_um2,69240
 srf_section,die_area_um2,71207.1
 srf_section,excepted_endpoints,1202
 srf_section,exceptions,30
-srf_section,hold_slack_ns,1.8e-05
+srf_section,hold_slack_ns,0.001766
 srf_section,latency_spread_cycles,0
 srf_section,max_delays_ns,1
 srf_section,period_ns,1
-srf_section,power_mw,179.851
-srf_section,setup_slack_ns,0.031221
-srf_section,synth_cells,6930
-srf_section,timed_endpoints,36218
-srf_section,wire_length_um,137125
+srf_section,power_mw,177.928
+srf_section,setup_slack_ns,0.037715
+srf_section,synth_cells,6935
+srf_section,timed_endpoints,36222
+srf_section,wire_length_um,136511
 srf_tile,bench_eastbound_bits_per_cycle,512
 srf_tile,bench_latency_max_cycles,34
 srf_tile,bench_latency_min_cycles,34
 srf_tile,bench_westbound_bits_per_cycle,512
 srf_tile,bench_workload_end_ns,3468
 srf_tile,bench_workload_start_ns,468
-srf_tile,cell_area_um2,4098.19
+srf_tile,cell_area_um2,4116.05
 srf_tile,core_area_um2,7155.51
 srf_tile,die_area_um2,7527.13
 srf_tile,excepted_endpoints,0
 srf_tile,exceptions,2
-srf_tile,hold_slack_ns,0.014262
+srf_tile,hold_slack_ns,0.015308
 srf_tile,period_ns,1
-srf_tile,power_mw,20.6572
-srf_tile,setup_slack_ns,0.053154
+srf_tile,power_mw,20.754
+srf_tile,setup_slack_ns,0.046147
 srf_tile,synth_cells,26018
 srf_tile,timed_endpoints,21448
-srf_tile,wire_length_um,223453
+srf_tile,wire_length_um,224487
