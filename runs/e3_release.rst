@@ -4,11 +4,11 @@ E3: release 1.1, make signoff from a clean checkout
 ``make signoff SIGNOFF_CORES=8 SIGNOFF_RECORD=--record`` ran once, end to
 end, in a fresh clone of commit 19c4663 with an empty build folder, on a
 machine shared with the release sign-off runs and the hand-off build. It
-took 155.0 minutes (``real 155m1.501s``) and exited 0. Later commits change only documents, records
-and the ``make view-report`` target, so the release commit has E3's flow
+took 155.0 minutes (``real 155m1.501s``) and exited 0. Later commits
+change only documents and records, so the release commit has E3's flow
 inputs. The lock check is not applicable in a clone outside the project's
-folder; the release runs below were made from a checkout inside it, on E3's
-build folder, and pass it.
+folder; the release runs below were made from a checkout of 19c4663 inside
+it, on E3's build folder, and pass it.
 
 The tile came out identical to runs T9b and E2 (placed, clock tree and global
 route databases equal byte for byte), and the top's final netlist equals that
@@ -52,8 +52,9 @@ levels' rows of runs/signoff.csv.
 Release runs
 ------------
 
-From a checkout of the release commit inside the project's folder, on E3's
-build folder and with E3's runs/signoff.csv::
+From a checkout of commit 19c4663 inside the project's folder, on E3's build
+folder and with E3's runs/signoff.csv (record check 20 of 20 at the tile and
+22 of 22 at the top)::
 
     signoff run signoff/srf_tile.toml --release -j 4 --out build/signoff/release-tile
     SIGNOFF PASS srf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults

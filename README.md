@@ -20,9 +20,8 @@ strip on the right and the north strip along the top.
 Release 1.1 is built by run E3: `make signoff SIGNOFF_CORES=8
 SIGNOFF_RECORD=--record` once, from a clean clone of commit 19c4663 with an
 empty build folder, which exited 0 (record runs/e3_release.rst). The
-commits after 19c4663 change only documents, records and the
-`make view-report` target, so the flow inputs of this commit are those of
-E3. Both levels give SIGNOFF PASS in E3 and with the release bars, every
+commits after 19c4663 change only documents and records, so the flow
+inputs of this commit are those of E3. Both levels give SIGNOFF PASS in E3 and with the release bars, every
 project check passes, and `signoff/pending` is empty: the design is signed
 off.
 
@@ -70,8 +69,8 @@ column names another run; runs/index.rst lists every run with its record.
 
 Both levels give SIGNOFF PASS in run E3, the tile with 26 checks passed and
 the top with 28 (the lock check does not apply in a clone outside the
-project's folder), and again with the release bars from the release commit
-inside it, the tile with 28 and the top with 30. runs/signoff.csv holds E3's
+project's folder), and again with the release bars from a checkout of
+19c4663 inside it, the tile with 28 and the top with 30. runs/signoff.csv holds E3's
 figures. Every project check passes in the same run: flat timing in both
 modes at SS and FF, boundary skew at every boundary at SS and FF, scan shift
 through all nine chains, the four-state runs on the routed netlists, and the
