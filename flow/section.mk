@@ -3,6 +3,7 @@ SECTION_CONFIG := $(abspath flow/srf_section/config.mk)
 SECTION_CORES ?= 8
 SECTION_RESULTS = $(SECTION_BUILD)/results/asap7/srf_section/base
 SECTION_LOGS = $(SECTION_BUILD)/logs/asap7/srf_section/base
+SECTION_TILE_PORTS = $(SECTION_BUILD)/tile/srf_tile_ports.sv
 
 # ORFS runs from the build folder, so that nothing is written beside the sources.
 # One ORFS step at a time, as for the tile.
@@ -71,6 +72,7 @@ SECTION_SETTINGS = $(foreach stage,$(SECTION_STAGE_ORDER),$(SECTION_SETTINGS_$(s
 # Files that no setting names: the tile's database, its parasitics and its chain table, which the
 # placement and final reports read beside the tile's LEF.
 SECTION_FILES_abstract = flow/srf_section/tile_abstract.tcl $(SECTION_TILE_DB)
+SECTION_FILES_synth = rtl/srf_tile.sv
 SECTION_FILES_insertion = flow/srf_section/tile_insertion.tcl $(SECTION_TILE_DB) $(SECTION_TILE_DB:.odb=.spef)
 SECTION_FILES_place = $(dir $(SECTION_TILE_LEF))srf_tile_chains.tsv
 
@@ -149,7 +151,16 @@ $(SECTION_STAGES)/insertion.done: $(SECTION_STAGES)/insertion.key
 # ORFS is called through its do- targets, which run a step without looking at any file dates. From
 # the clock tree on, the reports judge the skew across tile boundaries with the tile's insertion.
 SECTION_WITH_INSERTION = SECTION_TILE_INSERTION=$(SECTION_TILE_INSERTION)
-SECTION_RUN_synth = $(SECTION_ORFS) clean_synth do-yosys-canonicalize do-yosys do-1_synth
+# TILE PORT LIST
+# The tile's module header, up to the end of its port list, with nothing of its body.
+define SECTION_RUN_synth
+mkdir -p $(dir $(SECTION_TILE_PORTS))
+sed -n '/^module srf_tile$$/,/^);$$/p' rtl/srf_tile.sv > $(SECTION_TILE_PORTS).new
+grep -q '^);$$' $(SECTION_TILE_PORTS).new || { echo "no port list of srf_tile in rtl/srf_tile.sv"; exit 1; }
+echo endmodule >> $(SECTION_TILE_PORTS).new
+mv $(SECTION_TILE_PORTS).new $(SECTION_TILE_PORTS)
+$(SECTION_ORFS) clean_synth do-yosys-canonicalize do-yosys do-1_synth
+endef
 SECTION_RUN_floorplan = $(SECTION_ORFS) do-floorplan
 SECTION_RUN_place = $(SECTION_ORFS) do-place
 SECTION_RUN_cts = $(SECTION_ORFS) do-cts $(SECTION_WITH_INSERTION)

@@ -7,7 +7,12 @@ SECTION_HOOKS := $(PROJECT_ROOT)/flow/srf_section
 SECTION_BUILD ?= $(PROJECT_ROOT)/build/srf_section
 
 # SOURCES
-export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell sed -e 's@//.*@@' $(PROJECT_ROOT)/rtl/files.f))
+# The tile is a black box here, and the front end elaborates every module body that it reads, so
+# synthesis reads the top's own RTL and only the tile's port list, which the stage cuts from its RTL.
+SECTION_RTL = srf_pkg srf_sync srf_clock_gate srf_clamp_cell srf_relay srf_north_regs srf_edge_west srf_edge_east \
+	srf_fabric_reset srf_ring_stage srf_power_seq srf_clamp srf_aon srf_section
+export SECTION_TILE_PORTS ?= $(SECTION_BUILD)/tile/srf_tile_ports.sv
+export VERILOG_FILES = $(foreach name,$(SECTION_RTL),$(PROJECT_ROOT)/rtl/$(name).sv) $(SECTION_TILE_PORTS)
 export SECTION_SDC_DIR = $(PROJECT_ROOT)/sdc
 export SDC_FILE = $(SECTION_SDC_DIR)/srf_section_flow.sdc
 export SYNTH_HDL_FRONTEND = slang
