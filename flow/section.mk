@@ -49,7 +49,8 @@ SECTION_STAGES = $(SECTION_BUILD)/stages
 SECTION_FLOW_STAGES = synth floorplan place cts grt route final
 SECTION_STAGE_ORDER = $(if $(SECTION_TILE_RELEASED),,abstract) insertion $(SECTION_FLOW_STAGES)
 
-SECTION_SETTINGS_synth = DESIGN_NAME DESIGN_NICKNAME PLATFORM PROJECT_ROOT SECTION_HOOKS SECTION_BUILD VERILOG_FILES \
+SECTION_SETTINGS_synth = DESIGN_NAME DESIGN_NICKNAME PLATFORM PROJECT_ROOT SECTION_HOOKS SECTION_BUILD SECTION_RTL \
+	SECTION_TILE_PORTS VERILOG_FILES \
 	SECTION_SDC_DIR SDC_FILE SYNTH_HDL_FRONTEND TILE_LEF ADDITIONAL_LEFS SYNTH_BLACKBOXES SYNTH_CANONICALIZE_TCL \
 	CORNER CORNERS TILE_SLOW_LIB TILE_FAST_LIB SLOW_LIB_FILES FAST_LIB_FILES ASAP7_USE_VT ABC_CLOCK_PERIOD_IN_PS \
 	SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE DONT_USE_CELLS
@@ -72,7 +73,6 @@ SECTION_SETTINGS = $(foreach stage,$(SECTION_STAGE_ORDER),$(SECTION_SETTINGS_$(s
 # Files that no setting names: the tile's database, its parasitics and its chain table, which the
 # placement and final reports read beside the tile's LEF.
 SECTION_FILES_abstract = flow/srf_section/tile_abstract.tcl $(SECTION_TILE_DB)
-SECTION_FILES_synth = rtl/srf_tile.sv
 SECTION_FILES_insertion = flow/srf_section/tile_insertion.tcl $(SECTION_TILE_DB) $(SECTION_TILE_DB:.odb=.spef)
 SECTION_FILES_place = $(dir $(SECTION_TILE_LEF))srf_tile_chains.tsv
 
@@ -115,7 +115,18 @@ $(call stage_follows,$(SECTION_STAGES),final,route)
 # With no tile database yet, the tile's floorplan is built first. Synthesis and the clock tree read
 # the abstract and the insertion delay once these are current.
 $(SECTION_STAGES)/abstract.key $(SECTION_STAGES)/insertion.key: $(or $(SECTION_TILE_DB),tile-floorplan)
-$(SECTION_STAGES)/synth.key: $(SECTION_TILE_LEF)
+$(SECTION_STAGES)/synth.key: $(SECTION_TILE_LEF) $(SECTION_TILE_PORTS)
+
+# TILE PORT LIST
+# The tile's module header with nothing of its body, which synthesis reads in place of the tile's RTL.
+# It is cut on every run and replaced only when it changes, so that the synthesis key sees it.
+$(SECTION_TILE_PORTS): stage-inputs
+	+@mkdir -p $(dir $@)
+	+@sed -n '/^module srf_tile$$/,/^);$$/p' rtl/srf_tile.sv > $@.new
+	+@grep -q '^);$$' $@.new || { echo "no port list of srf_tile in rtl/srf_tile.sv"; exit 1; }
+	+@echo endmodule >> $@.new
+	+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 $(SECTION_STAGES)/cts.key: $(SECTION_TILE_INSERTION)
 
 # TILE ABSTRACT AND INSERTION DELAY
@@ -151,16 +162,7 @@ $(SECTION_STAGES)/insertion.done: $(SECTION_STAGES)/insertion.key
 # ORFS is called through its do- targets, which run a step without looking at any file dates. From
 # the clock tree on, the reports judge the skew across tile boundaries with the tile's insertion.
 SECTION_WITH_INSERTION = SECTION_TILE_INSERTION=$(SECTION_TILE_INSERTION)
-# TILE PORT LIST
-# The tile's module header, up to the end of its port list, with nothing of its body.
-define SECTION_RUN_synth
-mkdir -p $(dir $(SECTION_TILE_PORTS))
-sed -n '/^module srf_tile$$/,/^);$$/p' rtl/srf_tile.sv > $(SECTION_TILE_PORTS).new
-grep -q '^);$$' $(SECTION_TILE_PORTS).new || { echo "no port list of srf_tile in rtl/srf_tile.sv"; exit 1; }
-echo endmodule >> $(SECTION_TILE_PORTS).new
-mv $(SECTION_TILE_PORTS).new $(SECTION_TILE_PORTS)
-$(SECTION_ORFS) clean_synth do-yosys-canonicalize do-yosys do-1_synth
-endef
+SECTION_RUN_synth = $(SECTION_ORFS) clean_synth do-yosys-canonicalize do-yosys do-1_synth
 SECTION_RUN_floorplan = $(SECTION_ORFS) do-floorplan
 SECTION_RUN_place = $(SECTION_ORFS) do-place
 SECTION_RUN_cts = $(SECTION_ORFS) do-cts $(SECTION_WITH_INSERTION)
