@@ -83,16 +83,26 @@ cp $(TILE_RESULTS)/6_1_merged.gds $(TILE_RESULTS)/6_final.gds
 grep "^Tile after 6_final" $(TILE_BUILD)/logs/asap7/srf_tile/base/6_report.log
 endef
 
-# Each Liberty view is written in its own session with one corner loaded. The chain table gives the
-# scan shift simulation each segment's length and inversion parity.
+# Each Liberty view is written in its own session with one corner loaded, the three side by side on
+# a third of the threads each. The chain table gives the scan shift simulation each segment's length
+# and inversion parity.
+TILE_VIEW_CORES = $(shell expr $(TILE_CORES) / 3 \| 1)
+
 define TILE_RUN_views
 mkdir -p $(TILE_VIEWS)
 rm -f $(TILE_VIEWS)/srf_tile*
+sessions=""; \
 for corner in slow typical fast; do \
-	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/srf_tile/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
-		TILE_VIEW_CORNER=$$corner TILE_VIEWS=$(TILE_VIEWS) > $(TILE_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
-	test -s $(TILE_VIEWS)/srf_tile_$$corner.lib || { tail -20 $(TILE_VIEWS)/views_$$corner.log; exit 1; }; \
-done
+	$(TILE_ORFS) NUM_CORES=$(TILE_VIEW_CORES) run RUN_SCRIPT=$(abspath flow/srf_tile/views.tcl) \
+		RUN_LOG_NAME_STEM=views_$$corner TILE_VIEW_CORNER=$$corner TILE_VIEWS=$(TILE_VIEWS) \
+		> $(TILE_VIEWS)/views_$$corner.log 2>&1 & sessions="$$sessions $$!"; \
+done; \
+failed=0; \
+for session in $$sessions; do wait $$session || failed=1; done; \
+for corner in slow typical fast; do \
+	test -s $(TILE_VIEWS)/srf_tile_$$corner.lib || { tail -20 $(TILE_VIEWS)/views_$$corner.log; failed=1; }; \
+done; \
+test $$failed = 0
 test -s $(TILE_VIEWS)/srf_tile.lef
 cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/srf_tile.gds
 $(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/srf_tile/chains.tcl) RUN_LOG_NAME_STEM=chains \

@@ -9,7 +9,8 @@ set_clock_uncertainty -setup 0 [get_clocks clk]
 set_clock_uncertainty -hold 0 [get_clocks clk]
 
 # The clock reaches the tile from a section leaf buffer, at about the slew that the top's insertion
-# figure assumes. With an ideal edge the model's clock paths run a few ps early.
+# figure assumes. With an ideal edge the model's clock paths run a few ps early. The view script sets
+# each corner's own slew.
 set_input_transition 20 [get_ports clk]
 
 # No load on any port. write_timing_model sets the port loads aside, but not from parasitics reduced

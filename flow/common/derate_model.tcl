@@ -79,18 +79,45 @@ proc derate_model::raw_checks { file } {
 # Measures every input's checks with the session's derates, then sets the derates aside, measures
 # every tenth input again and requires the model's own values. With delays "scaled", the clocked
 # outputs and clock tree paths get their derated-to-plain ratios too. The session is left without
-# derates.
-proc derate_model::measure { corner clocks raw delays } {
+# derates. Given transitions (ps), every check is measured once with each of them on every input
+# but the clocks, and written as a table on that axis.
+proc derate_model::measure { corner clocks raw delays { transitions {} } } {
   set inputs [get_ports -filter "direction == input" *]
   set outputs [get_ports -filter "direction == output" *]
   set sample [lmap {port skip1 skip2 skip3 skip4 skip5 skip6 skip7 skip8 skip9} $inputs { set port }]
-  set figures [dict create delays $delays checks [input_checks $inputs]]
+  set figures [dict create delays $delays transitions $transitions]
   if { $delays eq "scaled" } {
     set derated_arrivals [output_arrivals $outputs $clocks]
     set derated_latency {}
     foreach clock $clocks {
       dict set derated_latency $clock [list [clock_latency $clock min] [clock_latency $clock max]]
     }
+  }
+
+  # DERATED CHECKS
+  if { [llength $transitions] == 0 } {
+    dict set figures checks [input_checks $inputs]
+  } else {
+    set data_inputs [all_inputs -no_clocks]
+    set tables {}
+    foreach transition $transitions {
+      set started [clock seconds]
+      set_input_transition $transition $data_inputs
+      set checks [input_checks $inputs]
+      if { [dict size $tables] > 0 && [lsort [dict keys $checks]] ne [lsort [dict keys $tables]] } {
+        puts "FAIL  $corner: the checks measured at $transition ps are not those of the first transition"
+        exit 1
+      }
+      dict for {key value} $checks {
+        dict lappend tables $key $value
+      }
+      puts [format "%s: %d checks measured at %s ps input transition in %d s" $corner [dict size $checks] \
+        $transition [expr { [clock seconds] - $started }]]
+    }
+    dict set figures checks $tables
+
+    # The raw model was written with ideal input edges, so the method check below goes back to them.
+    set_input_transition 0 $data_inputs
   }
 
   unset_timing_derate
@@ -137,15 +164,19 @@ proc derate_model::measure { corner clocks raw delays } {
 }
 
 # REWRITE
-# Setup and hold values are replaced, transitions and capacitances kept. With delays "scaled", clocked
-# output tables and clock tree paths are multiplied by their ratios and any other delay arc stops the
-# run; with "plain", clocked output, combinational and clock tree path tables stay as written. An arc
+# Setup and hold values are replaced, transitions and capacitances kept. Checks measured on a
+# transition axis become tables on a template of the constrained pin's transition. With delays
+# "scaled", clocked output tables and clock tree paths are multiplied by their ratios and any other
+# delay arc stops the run; with "plain", clocked output, combinational and clock tree path tables stay as written. An arc
 # of any other kind stops the run. The model writes the block's supplies as plain inputs, which the
 # netlist does not have, so they become supply pins at the library's voltage. A bus or bundle ends the
 # supply pin before it, or the bus's own direction would be taken for the supply's.
 proc derate_model::write { corner raw model figures comment } {
   set delays [dict get $figures delays]
   set derated_checks [dict get $figures checks]
+  set transitions [expr { [dict exists $figures transitions] ? [dict get $figures transitions] : {} }]
+  set template check_transition_template
+  set templated 0
   set supplies {}
   foreach net [[ord::get_db_block] getNets] {
     if { [$net getSigType] in {POWER GROUND} } {
@@ -177,10 +208,21 @@ proc derate_model::write { corner raw model figures comment } {
       dict for {name kind} $supplies {
         append line "\n${indent}voltage_map($name, [expr { $kind eq "primary_power" ? $voltage : 0.0 }]);"
       }
+    } elseif { [llength $transitions] > 0 && !$templated && [regexp {^(\s*)lu_table_template\(} $line -> indent] } {
+      set axis [join [lmap transition $transitions { format %.5f $transition }] {,  }]
+      set line "${indent}lu_table_template($template) \{\n${indent}  variable_1 : constrained_pin_transition;\n${indent}  index_1(\"$axis\");\n${indent}\}\n$line"
+      set templated 1
     } elseif { [regexp {related_pin : "(.*)";} $line -> related] } {
     } elseif { [regexp {timing_type : (\w+);} $line -> type] } {
-    } elseif { [regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} \
-      $line -> group] } {
+    } elseif { [regexp {^(\s*)(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\((\w+)\)(.*)$} \
+      $line -> indent group table rest] } {
+      if { [llength $transitions] > 0 && [regexp {^(setup|hold)_rising$} $type] } {
+        if { $table ne "scalar" } {
+          puts "FAIL  $corner: $type arc of $pin to $related has table '$table', not a single value"
+          exit 1
+        }
+        set line "$indent$group\($template\)$rest"
+      }
     } elseif { [regexp {comment\s*: ""} $line] } {
       set line "  comment : \"$comment\";"
     } elseif { [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail] } {
@@ -191,9 +233,11 @@ proc derate_model::write { corner raw model figures comment } {
           puts "FAIL  $corner: no derated figure for the $check arc of $pin to $related"
           exit 1
         }
-        set value [dict get $derated_checks $key]
-        set largest_shift [expr { max($largest_shift, abs($value - $values)) }]
-        set line [format "%s%.5f%s" $head $value $tail]
+        set measured [dict get $derated_checks $key]
+        foreach value $measured {
+          set largest_shift [expr { max($largest_shift, abs($value - $values)) }]
+        }
+        set line "$head[join [lmap value $measured { format %.5f $value }] {, }]$tail"
         incr replaced
       } elseif { $delays eq "plain" && $delay && $type in {rising_edge combinational min_clock_tree_path max_clock_tree_path} } {
         incr kept
@@ -219,6 +263,10 @@ proc derate_model::write { corner raw model figures comment } {
   }
   close $source
   close $target
+  if { [llength $transitions] > 0 && !$templated } {
+    puts "FAIL  $corner: the model has no table template to put the transition axis beside"
+    exit 1
+  }
   file rename -force $model.new $model
 
   if { $delays eq "scaled" } {
