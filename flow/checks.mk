@@ -143,3 +143,57 @@ boundary-skew-test:
 	! $(call flat_session,skew,func,slow,$(FLAT_DIR)/late_tile_clock.log,$(FLAT_LATE_NETLIST),$(FLAT_TILES))
 	grep -qE "^FAIL  u_tile_3 \| u_tile_4 .* -[1-9][0-9]{2}\.[0-9] " $(FLAT_DIR)/late_tile_clock.log
 	grep -qE "^FAIL  u_tile_4 \| u_tile_5 .* \+[1-9][0-9]{2}\.[0-9] " $(FLAT_DIR)/late_tile_clock.log
+
+# HOLD BY CLASS OF PATH
+# The top's hold at FF endpoint by endpoint in four analyses: the views as sign-off reads them, flat
+# timing, and the flow's own after the tree and at global route. Every endpoint is put in one class of
+# path, and each class gets its worst view error and landing loss.
+HOLD_DIR := $(abspath build/hold_classes)
+HOLD_MODE ?= func
+HOLD_TOP_DB ?= $(FLAT_SECTION_RESULTS)/6_final.odb
+HOLD_TILE_FAST_VIEW ?= $(abspath build/srf_tile/views)/srf_tile_fast.lib
+HOLD_FLOW_RESULTS ?= $(FLAT_SECTION_RESULTS)
+HOLD_SIGNOFF_REPORT ?= $(FLAT_SECTION_RECORD)/timing/$(HOLD_MODE)/FF/sta.tsv
+HOLD_ORFS = $(MAKE) --no-print-directory -j 1 -C $(HOLD_DIR)/orfs -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/srf_section/config.mk) WORK_HOME=$(HOLD_DIR)/orfs NUM_CORES=1 \
+	TILE_SLOW_LIB=$(dir $(HOLD_TILE_FAST_VIEW))srf_tile_slow.lib TILE_FAST_LIB=$(HOLD_TILE_FAST_VIEW)
+
+.PHONY: hold-classes hold-classes-test
+
+# $(1) stage database, $(2) parasitics (placement or global_routing), $(3) table
+define hold_flow_session
+	HOLD_FLOW_DB=$(1) HOLD_FLOW_PARASITICS=$(2) HOLD_TABLE=$(3) HOLD_FLOW_SDC=$(abspath sdc/srf_section_$(HOLD_MODE).sdc) \
+	$(HOLD_ORFS) run \
+		RUN_SCRIPT=$(abspath scripts/hold_flow.tcl) RUN_LOG_NAME_STEM=hold_$(notdir $(basename $(3))) \
+		> $(basename $(3)).log 2>&1
+	grep "^Hold in the flow" $(basename $(3)).log
+endef
+
+hold-classes:
+	mkdir -p $(HOLD_DIR)/orfs $(FLAT_DIR)
+	test -s $(HOLD_TILE_FAST_VIEW)
+	HOLD_LIBS="$$($(call FLAT_LIBRARIES,fast)) $(HOLD_TILE_FAST_VIEW)" HOLD_TOP_DB=$(HOLD_TOP_DB) \
+	HOLD_TOP_SPEF=$(FLAT_TOP_SPEF_fast) HOLD_SDC=$(abspath sdc/srf_section_$(HOLD_MODE).sdc) \
+	HOLD_TABLE=$(HOLD_DIR)/views_$(HOLD_MODE).tsv HOLD_BUFFERS=$(HOLD_DIR)/hold_buffers.tsv \
+	$(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit scripts/hold_views.tcl > $(HOLD_DIR)/views_$(HOLD_MODE).log 2>&1
+	grep "^Hold on the views" $(HOLD_DIR)/views_$(HOLD_MODE).log
+	cut -f1 $(HOLD_DIR)/views_$(HOLD_MODE).tsv | tail -n +2 > $(HOLD_DIR)/endpoints_$(HOLD_MODE).txt
+	rm -f $(HOLD_DIR)/flat_$(HOLD_MODE).tsv $(HOLD_DIR)/flow_*.tsv
+	-FLAT_PINS=$(HOLD_DIR)/endpoints_$(HOLD_MODE).txt FLAT_PIN_SLACKS=$(HOLD_DIR)/flat_$(HOLD_MODE).tsv \
+	$(call flat_session,timing,$(HOLD_MODE),fast,$(HOLD_DIR)/flat_$(HOLD_MODE).log,$(FLAT_TOP_NETLIST),$(FLAT_TILES))
+	grep "^Slack at [0-9]* listed pins written" $(HOLD_DIR)/flat_$(HOLD_MODE).log
+	$(if $(filter func,$(HOLD_MODE)),$(call hold_flow_session,$(HOLD_FLOW_RESULTS)/4_cts.odb,placement,$(HOLD_DIR)/flow_4_cts.tsv))
+	$(if $(filter func,$(HOLD_MODE)),$(call hold_flow_session,$(HOLD_FLOW_RESULTS)/5_1_grt.odb,global_routing,$(HOLD_DIR)/flow_5_1_grt.tsv))
+	python3 scripts/hold_classes.py --mode $(HOLD_MODE) --signoff $(HOLD_SIGNOFF_REPORT) \
+		--views $(HOLD_DIR)/views_$(HOLD_MODE).tsv --flat $(HOLD_DIR)/flat_$(HOLD_MODE).tsv \
+		$(if $(filter func,$(HOLD_MODE)),--flow 4_cts=$(HOLD_DIR)/flow_4_cts.tsv --flow 5_1_grt=$(HOLD_DIR)/flow_5_1_grt.tsv) \
+		--buffers $(HOLD_DIR)/hold_buffers.tsv --out $(HOLD_DIR)/$(HOLD_MODE)
+
+# A flat table that lacks one endpoint must be refused.
+hold-classes-test:
+	test -s $(HOLD_DIR)/flat_$(HOLD_MODE).tsv
+	head -n -1 $(HOLD_DIR)/flat_$(HOLD_MODE).tsv > $(HOLD_DIR)/flat_short.tsv
+	! python3 scripts/hold_classes.py --mode $(HOLD_MODE) --signoff none --views $(HOLD_DIR)/views_$(HOLD_MODE).tsv \
+		--flat $(HOLD_DIR)/flat_short.tsv --out $(HOLD_DIR)/short > $(HOLD_DIR)/short.log
+	grep -q "^FAIL  flat: 1 endpoints of the views not matched" $(HOLD_DIR)/short.log
+	@echo "flat table short of one endpoint: refused as expected"

@@ -441,6 +441,53 @@ if { [info exists ::env(FLAT_SLACKS)] && $::env(FLAT_SLACKS) ne "" } {
   close $table
 }
 
+# SLACK AT LISTED PINS
+# FLAT_PINS names a list of pins, ports and tile pins, one a line, and FLAT_PIN_SLACKS a table of the
+# worst slack of the paths through each, setup at SS and hold at FF. A tile pin takes the worst of its
+# loads inside the tile. A name that matches no pin stops the run.
+if { [info exists ::env(FLAT_PINS)] && $::env(FLAT_PINS) ne "" } {
+  set property [expr { $corner eq "fast" ? "slack_min" : "slack_max" }]
+  set names [open [require $::env(FLAT_PINS)]]
+  set table [open $::env(FLAT_PIN_SLACKS) w]
+  puts $table "pin\t[expr { $corner eq "fast" ? "hold" : "setup" }]_slack_ps"
+  set listed 0
+  while { [gets $names name] >= 0 } {
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" } {
+      puts "FAIL  pins: $name is no pin of the flat netlist"
+      exit 1
+    }
+    set loads [list $pin]
+    if { ![$pin is_top_level_port] && ![$pin is_leaf] } {
+      set loads {}
+      set iterator [$pin connected_pin_iterator]
+      while { [$iterator has_next] } {
+        set other [$iterator next]
+        if { [$other is_leaf] && [$other is_load] && [string match [get_full_name [$pin instance]]/* [get_full_name $other]] } {
+          lappend loads $other
+        }
+      }
+      $iterator finish
+    }
+    set lowest ""
+    foreach load $loads {
+      set slack [get_property $load $property]
+      if { $slack ne "" && $slack ne "INF" && ($lowest eq "" || $slack < $lowest) } {
+        set lowest $slack
+      }
+    }
+    if { $lowest eq "" } {
+      puts "FAIL  pins: no timed path through $name"
+      exit 1
+    }
+    puts $table [format "%s\t%.4f" $name $lowest]
+    incr listed
+  }
+  close $names
+  close $table
+  puts "Slack at $listed listed pins written"
+}
+
 # SUMMARY
 set elapsed [expr { [clock seconds] - $started }]
 puts "Flat $check, $mode at $corner: [expr { $failures ? "FAIL" : "PASS" }], $failures of $checks checks failed,\
