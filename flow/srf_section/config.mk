@@ -132,9 +132,10 @@ export SECTION_TILE_INSERTION ?= $(SECTION_BUILD)/tile/insertion.tsv
 # TIMING REPAIR
 # Run S2 lost 60 ps of setup on its longest wires and 20 ps of hold at the tile inputs between global
 # route and sign-off's extraction. The relays halve those wires and the tree no longer runs beside
-# the trunk, and the margins cover the rest.
+# the trunk, and the setup margin covers the rest. Hold margins are set by class of path in the flow
+# SDC.
 export SETUP_SLACK_MARGIN = 25
-export HOLD_SLACK_MARGIN = 12
+export HOLD_SLACK_MARGIN = 0
 
 # GLOBAL ROUTE
 # The step's repair runs in the hook, which adopts new always-on buffers before each legalization.
