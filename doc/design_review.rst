@@ -244,3 +244,79 @@ table.
        and the fabric reset is asserted by the source reset itself.
      - signoff's bench as for V2; the four-state reset simulations on the
        RTL and on the routed netlists of the release build
+
+Release 1.2 review
+------------------
+
+The plan for release 1.2 (a section model safe for setup and hold, the
+top's hold margin by class of path, and the end strips' skew) was read
+against release 1.1's flow, records and hand-off notes before the work,
+looking for changes that would break another check and for targets that
+the records cannot support.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The top's single 12 ps hold margin also pays for the loss between
+       repair on estimated parasitics and sign-off's extraction. A margin of
+       view error and guard band alone would leave the strips' own paths,
+       which cross no view, with 4 ps: E3's worst flat hold (+2.5 ps at a
+       relay copy's scan input) would land near -6.5 ps.
+     - high
+     - Each class's margin is its view error plus its landing loss plus a
+       4 ps guard band (the plan, Timing budgets). The relay copies, which
+       lose 9.8 ps on their long wires, are a class of their own.
+     - ``make hold-classes`` on E3 (run M1); the top's sign-off hold and
+       flat hold at FF in both modes on runs S13 and E4
+   * - W2
+     - The figures behind "the views agree" were the section model's, at
+       ports whose paths stay in the top, and late delays only. The top's
+       own analysis read the request enables 2.3 ps kinder than flat timing
+       at FF once the tap input pessimism was gone.
+     - high
+     - The view error is measured endpoint by endpoint at FF between the
+       top's sign-off analysis and flat timing, with each tile pin against
+       the worst flat path through it, per class and per end for the strip
+       crossings.
+     - run M1 (request view error +2.6 ps with the new views, -1.6 ps with
+       E3's); the same measurement on S13
+   * - W3
+     - Each clocked output arc holds one table, the late arrival, so the
+       model's early delays stood 37 to 122 ps above flat timing at SS,
+       optimistic for hold in the receiving block. The tap input
+       comparison sampled three ports, while the eight copies see
+       different port buffer slews.
+     - high
+     - The hand-off gives an early library for each corner, read with
+       ``-min``, with early arcs built through early tile views. The tile's
+       input checks are tables on the input transition. The comparison
+       covers every arc class, late and early, at SS, TT and FF, with one
+       port of each request kind on tiles 0, 3 and 7.
+     - ``make handoff-test``, which fails on E3's views; the release build
+   * - W4
+     - A 9.5 ps target at every boundary has no lever between tiles while
+       the tile is frozen (tiles 0 and 1 already sat at 9.5 ps at SS and
+       moved 0.5 to 0.7 ps between S11b and E3). At the west strip a pure
+       shift centres the pairs at about 8.7 ps, while the strips moved 1.0
+       to 1.9 ps between builds.
+     - high
+     - The bar stays 10 ps. The end strips' trims aim at the middle of each
+       strip's SS and FF spreads, chosen on a build with the other changes
+       (S13), and the record gives each boundary's headroom against the
+       recorded movement.
+     - boundary skew at SS and FF on runs S13 and E4
+   * - W5
+     - Tracing the tap outputs' 30 ps loss from T4's tile had the wrong
+       baseline: E3 was measured against S8, which was built on T6's tile,
+       and no record kept T4's tap output paths.
+     - medium
+     - Traced between S8 (T6's tile, whose databases were still kept) and
+       E3 (T9b's tile) from the slack tables and flat path reports.
+     - the release record

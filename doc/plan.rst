@@ -353,6 +353,105 @@ request clock gate's enable and takes its setup time. The clock side is not
 used: the request gates already sit on their leaf buffer's input net, with
 the gated registers within 0.3 ps of the mean at SS.
 
+The top repairs hold twice, after its clock tree and at global route, on
+estimated parasitics and the tile's views, and sign-off then reads
+extracted parasitics. Each class of path gets its own repair margin, the sum
+of three terms:
+
+- the views' error, the top's sign-off hold slack less flat timing's at FF,
+  endpoint by endpoint (a tile pin takes the worst flat path through it);
+- the landing loss, the flow's own hold slack after the tree or at global
+  route less sign-off's, at the same endpoints and with sign-off's
+  constraints;
+- a guard band of 4 ps, as in the tile's request margin, for what a
+  rebuild moves.
+
+Each term is the worst over the endpoints within 25 ps of failing at
+sign-off, because the repair never reaches the others. A class with no such
+endpoint takes its worst endpoint overall. ``make hold-classes`` measures
+the terms. The figures below come from E3's layout with the tile views of
+release 1.2 (run M1), in ps:
+
+.. list-table:: Hold repair margins of the top at FF
+   :header-rows: 1
+
+   * - class of path
+     - endpoints
+     - view error
+     - landing loss
+     - margin
+   * - requests (section ports to tile pins)
+     - 1,600
+     - 2.6
+     - 4.2
+     - 10.8
+   * - stream inputs
+     - 1,056
+     - 2.3
+     - 0.1
+     - 6.4
+   * - scan and ring inputs
+     - 77
+     - 0.0
+     - 1.7
+     - 5.7
+   * - the strips' own paths
+     - 2,382
+     - 0.0
+     - 4.9
+     - 8.9
+   * - relay copies
+     - 82
+     - 0.0
+     - 9.8
+     - 13.8
+   * - tile 7 to the east strip
+     - 537
+     - 10.5
+     - 0.0
+     - 14.5
+   * - tile 0 to the west strip
+     - 528
+     - 15.4
+     - 0.2
+     - 19.5
+   * - tile to tile
+     - 7,497
+     - 14.5
+     - 2.2
+     - 20.7
+   * - tiles to the north registers
+     - 6
+     - 8.5
+     - 9.5
+     - 22.0
+   * - strips to tiles (west, east, north)
+     - 1,119
+     - 0.2 to 1.1
+     - 14.8 to 43.8
+     - 19.2 to 48.9
+   * - outputs
+     - 3,223
+     - 9.4
+     - 6.4
+     - 19.8
+
+The views are optimistic where a tile launches, because each clocked output
+arc of a tile view holds the late arrival alone, and the top derates it
+early by 5%. Only the east strip's scan paths from tile 7 come near their
+margin, at +13.2 ps in flat timing. The relay copies lose the most between
+estimate and extraction on their long wires.
+
+The margins are hold uncertainty over the clock's own 10 ps on the capture
+clock pins. Several classes share registers (the strips' own scan paths
+and the stream inputs land on the same flops), so the pins take the
+largest margin among the classes that the repair reaches there, and an
+input class gives back the rest of its capture's margin as a later minimum
+input delay. In E3 the repair reached only the requests, the stream, scan
+and ring inputs, the strips' own paths, the relay copies and one east strip
+scan path, and every other class had at least 0.9 ps more flow slack than
+its margin (the tiles to the north registers) and mostly over 20 ps.
+
 Test
 ----
 
