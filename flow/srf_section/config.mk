@@ -106,19 +106,19 @@ export POST_DETAIL_PLACE_TCL = $(SECTION_HOOKS)/place_report.tcl
 # so that all branches track the tiles' trees from SS to FF. The delay chains copy the tile's
 # insertion delay for the end strips and for the north registers, in buffers of that type.
 # An end strip's chain is held on its route from the leaf to the root of the strip's tree, with its
-# last buffer at the given share of the route. The share moves the strip by wire delay, the same
-# in ps at SS and FF, and the last buffer's size by cell delay: a BUFx5 there adds about 2.5 times
-# as much at SS as at FF, a BUFx12f stage 1.8 times. Against S8's own hook, clock arrivals estimated
-# after the tree on S8's placement put the west strip 6.7 ps earlier at SS (6.9 at FF) and the east
-# strip 3.8 ps earlier (2.0 at FF).
+# last buffer at the given share of the route. A shorter share leaves the last buffer more wire to
+# drive, and a larger last buffer less delay, both more at SS than at FF. Estimated after the tree on
+# run S13's placement, the west share from 0.5 to 0.40 puts the strip 1.9 ps later at SS (1.2 at FF),
+# and BUFx3 at 0.92 in place of BUFx2 at 1.0 puts the east strip 3.2 ps earlier at SS (2.2 at FF).
+# The trims aim at the middle of each strip's spread of pairs at SS and FF in S13.
 export SECTION_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 export SECTION_CLOCK_TRUNK_BUFFERS = 4
 export SECTION_CLOCK_WEST_DELAY = 1
 export SECTION_CLOCK_EAST_DELAY = 2
 export SECTION_CLOCK_WEST_LAST = BUFx5_ASAP7_75t_R
-export SECTION_CLOCK_EAST_LAST = BUFx2_ASAP7_75t_R
-export SECTION_CLOCK_WEST_SHARE = 0.5
-export SECTION_CLOCK_EAST_SHARE = 1.0
+export SECTION_CLOCK_EAST_LAST = BUFx3_ASAP7_75t_R
+export SECTION_CLOCK_WEST_SHARE = 0.40
+export SECTION_CLOCK_EAST_SHARE = 0.92
 export SECTION_CLOCK_NORTH_DELAY = 9
 export SECTION_RING_CLOCK_LEAVES = 3
 export SECTION_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_R \
