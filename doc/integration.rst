@@ -162,8 +162,15 @@ renamed only when the read-back passes, so the target stops on any view that
 cannot be written or read. The inputs default to the build folder, and
 ``HANDOFF_SECTION_RESULTS``, ``HANDOFF_TILE_RESULTS`` and
 ``HANDOFF_TILE_VIEWS`` point the target at a kept copy of a complete run.
+The folder also keeps the steps' own files (``srf_section_<corner>_model.lib``
+as ``write_timing_model`` left it, and the measured arrival tables), which
+are not delivered.
 ``make handoff-test`` cuts the LEF abstract off halfway, and its read-back
-must refuse it.
+must refuse it. The read-backs of the Liberty views must also refuse the
+late library in place of the section's early one, ``write_timing_model``'s
+own library in place of the late one, and the tile's released view in place
+of its early one. The target then holds every arc class of the comparison
+below to its bound at SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -189,15 +196,36 @@ must refuse it.
        every signal pin present on its database layer and on its interface
        edge, one port on each bump pad of each supply, obstructions covering
        the core on M1 to M7
-   * - Liberty
+   * - Liberty, late
      - ``srf_section_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``write_timing_model`` on ``6_final.odb`` with the tile's view and the
        hand-off SPEF of the same corner, one session a corner, constraints
        ``sdc/srf_section_views.sdc`` (functional mode without input drivers),
-       then the OCV derates put into the arcs as described below
+       then the OCV derates put into the arcs and each clocked output table
+       set on the measured late arrival, as described below
      - without derates, the checks of every tenth input measured again equal
-       the model's; ``read_liberty`` in OpenSTA and the arcs of 15 stream,
-       tap and ring ports against flat timing (table below)
+       the model's; read with ``-max`` beside the early library, every late
+       arrival within 0.5 ps of the measured one; the arcs of 33 stream,
+       tap, ring and regulator ports against flat timing (below)
+   * - Liberty, early
+     - ``srf_section_slow_early.lib``, ``_typical_early.lib``,
+       ``_fast_early.lib``
+     - the late library with every clocked output table set on the derated
+       early arrival of its output edge, measured on ``6_final.odb`` with the
+       tile's late and early views and the hand-off SPEF of the same corner
+     - read with ``-min`` beside the late library: every early arrival within
+       0.5 ps of the measured one; the arcs against flat timing as for the
+       late library
+   * - tile Liberty, early
+     - ``srf_tile_slow_early.lib``, ``_typical_early.lib``,
+       ``_fast_early.lib``
+     - the tile's released view with every clocked output and feedthrough
+       table set on the plain earliest arrival, measured on the tile's
+       ``6_final.odb`` and ``6_final.spef`` with ``sdc/srf_tile_views.sdc``
+       and the view's own clock slew (20, 14 and 11.5 ps at SS, TT and FF)
+     - read with ``-min`` beside the released view: every early arrival
+       within 0.5 ps of the measured one and every late arrival equal to the
+       view's own
    * - netlists
      - ``srf_tile.v``, ``srf_section.v``
      - copies of ``6_final.v`` of each level; the tile's netlist is read first
@@ -237,6 +265,16 @@ inputs, so they are turned into supply pins (``pg_pin``) at the corner's
 nominal voltage. A reader that derates the section's clocked outputs again
 counts the OCV on them twice, which is pessimistic.
 
+The section's setup and hold checks are single values at an ideal input
+edge. ``HANDOFF_MODEL_TRANSITIONS`` can make them tables on the input
+transition, measured once with each value on every data input, so that the
+chip could drive the inputs at any slew (a BUFx4 driving a port gives about
+17 ps at 3 fF to 170 ps at 46 fF at SS). With 4, 12, 30, 70, 150 and 300 ps
+the SS model of run E3's top took 1291 s at 4 threads (170 to 246 s a
+point), but the check of the method that follows, every tenth input measured
+again without derates at an ideal edge, then differed from the model by up to
+16.4 ps and stopped the run. The axis stays off until that is understood.
+
 The tile's views are written by the same procedure, from
 ``sdc/srf_tile_views.sdc``, which keeps the tile's 5% derates and sets no
 uncertainty, no input driver and no port load. Only their setup and hold
@@ -247,51 +285,185 @@ reads the tile's SPEF again after its constraints, because parasitics reduced
 while a port load was set keep that load in every arc that
 ``write_timing_model`` writes (run H1).
 
-Note that each clocked output arc holds one table, the late arrival. Hold at
-the chip level on the section's outputs (the other block's input) must
-therefore be taken from the netlist and SPEF, not from the model.
+Each clocked output arc of the late library holds one table, the late
+arrival, which is optimistic for hold in the block that receives the output.
+The early library is therefore handed off beside it. It is the late library
+under the name ``srf_section_<corner>_early`` (cell ``srf_section``), with
+the same pins, checks, transitions and clock tree path arcs, and with its own
+clocked output tables. The earliest and latest arrival of every output edge
+are measured in a session of their own with the functional clocks, case
+analysis, derates and 10 fF port loads, but without the crossing exceptions,
+so that the clamp path from ``ring_clk`` to ``wb_out`` keeps an early
+arrival. The tiles are read there with their late views for max paths and
+their early views for min paths. The model has no combinational arc, and the
+script stops if one appears. The chip reads both libraries for each corner::
 
-On the databases of run E3, the model's arcs of the 15 measured ports came
-out against flat timing of both routed netlists as below (model less flat, in
-ps, smallest and largest of each group; ``make handoff``). Checks at ports
-whose paths stay in the top level agree exactly, and the late delay of every
-stream, ring and tap output within 2.3 ps. The tap input checks are the
-exception: the model's setup checks lie 4.9 to 21.9 ps below flat timing's at
-SS (optimistic) and its hold checks 3.8 to 14.8 ps above (pessimistic). Each
-request input of the tile now passes the hold buffers of its request margin
-first, and the tile's view times them from an ideal input edge, while in the
-section the port buffer drives them with its own slew. The chip-level
-timing of the request inputs should therefore keep 22 ps of setup margin at
-SS, or take the netlist and SPEF.
+    read_liberty -corner slow -max srf_section_slow.lib
+    read_liberty -corner slow -min srf_section_slow_early.lib
+
+OpenSTA then takes the early arcs for min paths and the late ones for max
+paths. The two library names differ, so reading both gives no warning.
+
+Every clocked output table of both libraries is built from
+``write_timing_model``'s table :math:`T(C)` of the same edge, where
+:math:`C` is the total load on the output (the output pin's own capacitance
+plus the external load). The earliest and latest arrivals are measured at
+10 fF and at 30 fF of external load, :math:`C_0` and :math:`C_1` in total,
+and each new table is
+
+.. math::
+
+   T'(C) = A(C_0) + k \, (T(C) - T(C_0)) + s \, (C - C_0)
+
+with :math:`s` chosen so that :math:`T'(C_1) = A(C_1)`. The table keeps the
+curvature of the last stage and reads the measured arrival at both loads.
+For the late library :math:`k = 1`. The late tables carry the 1.05 late
+derate and the early arrivals the 0.95 early one, so the early library takes
+:math:`k = 0.95 / 1.05`. Scaling the whole table by one ratio instead would
+scale its load slope by the ratio of the early to the late arrival (0.79 to
+0.90), so below 10 fF the early arrival would read late, which is optimistic
+for hold.
+
+The straight term is needed because ``write_timing_model`` builds each table
+from the arrival at the output with the port loads set aside and adds only
+the driver's own change in delay with load. The delay of the output net's
+resistance into the external load is left out, in the late table as well.
+On ``pwr_sw_enable`` a BUFx2 drives the port through about 1.8 kOhm of wire,
+and ``write_timing_model``'s late delay read 4.1 ps (SS) to 7.8 ps (FF)
+below flat timing at 10 fF and 19 ps (SS) to 32 ps (FF) below at 46 fF. Every other
+output read 0.3 to 1.6 ps low at 10 fF for the same reason (run E3). The
+added slope is 0.03 to 0.76 ps/fF. With the measured tables, the outputs of
+the section's own paths agree with flat timing within 0.6 ps at 1.5 fF and
+46 fF at SS and FF, as below (run E3 with the tile's views at 20 ps clock
+slew, model less flat in ps):
 
 .. list-table::
    :header-rows: 1
 
-   * - arcs
+   * - output, delay
+     - SS 1.5 fF
+     - SS 46 fF
+     - FF 1.5 fF
+     - FF 46 fF
+   * - ``pwr_sw_enable``, late
+     - -0.2
+     - +0.1
+     - +0.2
+     - +0.1
+   * - ``pwr_sw_enable``, early
+     - +0.1
+     - +0.4
+     - +0.1
+     - +0.1
+   * - ``eb_out_data[0]``, early
+     - +0.2
+     - 0.0
+     - +0.2
+     - +0.1
+   * - ``wb_out_valid[15]``, early
+     - -0.5
+     - +0.3
+     - -0.5
+     - +0.3
+   * - ``ring_out_data[31]``, early
+     - +0.1
+     - 0.0
+     - 0.0
+     - +0.1
+   * - ``tap_rd0_data[1023]``, early
+     - +1.3
+     - +2.1
+     - +0.8
+     - +1.5
+
+The tile's early views are built the same way from the tile's own final
+database and SPEF, with ``sdc/srf_tile_views.sdc`` and the clock slew that
+the view script sets for the corner. The released views carry no derates on
+their clocked output and feedthrough arcs, because the section derates them
+when it reads a view, so the early tables are set on the plain earliest
+arrival at no port load, with :math:`k = 1` and no straight term, as the
+released view has none either. The one feedthrough
+(``scan_en_in`` to ``scan_en_out``) is set on its earliest delay in the same
+way. Checks, transitions and clock tree path arcs are those of the released
+view.
+
+The comparison reads the late library with ``-max`` and the early one with
+``-min`` in a wrapper, and measures the same arcs in flat timing of both
+routed netlists with the hand-off SPEF, 5% derates and 10 fF port loads. It
+covers the stream ports at both edges, the ring ports and ``pwr_sw_enable``,
+the two operand outputs, and one port of each request kind
+(``tap_wr_data``, ``tap_wr_en``, ``tap_wr_stream``, ``tap_rd0_en``,
+``tap_rd0_stream``, ``tap_rd1_en``, ``tap_rd1_stream``) on tiles 0, 3 and 7.
+``pwr_sw_good`` is left out, because it enters a synchronizer and the model
+has no hold arc on it. Inputs are driven with ideal edges on both sides.
+``HANDOFF_ARC_LOAD`` in the environment of ``flow/handoff/arcs.tcl`` sets
+another port load (the figures at 1.5 fF and 46 fF above were taken so). An
+arc class passes when every arc agrees with flat timing within 5 ps and none
+is more than 2.5 ps optimistic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - optimistic when the model is
+     - model less flat, ps
+   * - setup check
+     - below flat
+     - -2.5 to +5.0
+   * - hold check
+     - below flat
+     - -2.5 to +5.0
+   * - late delay
+     - below flat
+     - -2.5 to +5.0
+   * - early delay
+     - above flat
+     - -5.0 to +2.5
+
+The figures below come from run E3's section and tile databases with the
+tile's views written with input checks as tables on the input transition
+(model less flat, in ps, smallest and largest of each class). Checks and
+delays at ports whose paths stay in the top agree exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
      - SS
      - TT
      - FF
-   * - stream and ring checks (setup, hold)
+   * - stream, ring and regulator checks (setup, hold)
      - 0.0
      - 0.0
      - 0.0
-   * - stream and ring outputs, late delay
-     - -1.6 to -0.4
-     - -1.5 to -0.4
-     - -1.5 to -0.4
+   * - stream, ring and regulator outputs (late, early)
+     - 0.0
+     - 0.0
+     - 0.0
    * - tap inputs, setup
-     - -21.9 to -4.9
-     - -12.4 to -5.1
-     - -7.1 to -4.5
+     - -2.0 to +1.4
+     - -1.6 to +2.0
+     - -1.4 to +1.8
    * - tap inputs, hold
-     - +3.8 to +14.8
-     - +4.4 to +10.6
-     - +3.9 to +6.9
+     - -3.4 to +1.0
+     - -3.1 to +1.0
+     - -2.5 to +1.0
    * - tap outputs, late delay
-     - +0.1 to +0.7
-     - +2.1 to +2.2
-     - +2.1 to +2.3
-   * - every output, early delay
-     - +37.0 to +121.6
-     - +25.0 to +88.3
-     - +16.4 to +68.5
+     - +0.5 to +1.2
+     - +0.8 to +1.0
+     - +0.9 to +1.0
+   * - tap outputs, early delay
+     - +1.7 to +2.3
+     - +1.4 to +1.5
+     - +1.2 to +1.4
+
+The tap input hold class misses its bound at SS and TT on one port,
+``tap_wr_data[0]`` of tile 0, where the model reads 3.4 ps (SS) and 3.1 ps
+(TT) below flat timing, which is optimistic. No other request port reads
+below -0.8 ps. The difference lies inside the tile. At SS the port buffer
+drives the pin with 59 ps of slew, and the view's hold table gives 78.8 ps
+there, while flat timing gives 82.3 ps for the same share (the tile's capture
+latency less its data delay, plus the register's hold). The cause inside the
+view has not been isolated. Until the tile's views agree there, the chip's
+hold timing of ``tap_wr_data[0]`` should keep 3.5 ps of margin or take the
+netlist and SPEF.

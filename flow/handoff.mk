@@ -35,22 +35,26 @@ HANDOFF_LIBS = HANDOFF_LIBS="$$($(call HANDOFF_PRINT,$(HANDOFF_LIBRARY_LIST_$(1)
 
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/srf_section_$(corner).spef $(HANDOFF_DIR)/srf_tile_$(corner).spef)
 HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/srf_section_$(corner).lib)
+HANDOFF_EARLY_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/srf_section_$(corner)_early.lib)
+HANDOFF_TILE_EARLY_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/srf_tile_$(corner)_early.lib)
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/srf_section_$(mode).sdc)
 HANDOFF_ARCS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/arcs_$(corner).log)
 
 # SUMMARY
-HANDOFF_LOGS = gds lef $(addprefix liberty_,$(HANDOFF_CORNERS)) netlists \
+HANDOFF_LOGS = gds lef netlists \
+	$(foreach corner,$(HANDOFF_CORNERS),liberty_$(corner)_model tile_arrivals_$(corner) liberty_tile_$(corner)_write liberty_tile_$(corner) \
+	early_arrivals_$(corner) liberty_$(corner)_write liberty_$(corner)) \
 	$(foreach corner,$(HANDOFF_CORNERS),spef_srf_section_$(corner) spef_srf_tile_$(corner)) $(addprefix sdc_,$(HANDOFF_MODES)) upf \
 	$(foreach corner,$(HANDOFF_CORNERS),arcs_$(corner)_model arcs_$(corner))
 
 handoff: handoff-gds handoff-lef handoff-liberty handoff-netlists handoff-spef handoff-sdc handoff-upf handoff-arcs
 	@cd $(HANDOFF_DIR) && grep -h -E "^(PASS|FAIL)" $(addsuffix .log,$(HANDOFF_LOGS))
-	@for corner in $(HANDOFF_CORNERS); do echo "Arcs at $$corner"; sed -n '/^port /,/^PASS/p' $(HANDOFF_DIR)/arcs_$$corner.log; done
+	@for corner in $(HANDOFF_CORNERS); do echo "Arcs at $$corner"; sed -n '/^port /,$$p' $(HANDOFF_DIR)/arcs_$$corner.log; done
 	@cd $(HANDOFF_DIR) && ls -l srf_section.* srf_section_*.lib srf_section_*.spef srf_section_*.sdc srf_tile*
 
 handoff-gds: $(HANDOFF_DIR)/srf_section.gds
 handoff-lef: $(HANDOFF_DIR)/srf_section.lef
-handoff-liberty: $(HANDOFF_MODELS)
+handoff-liberty: $(HANDOFF_MODELS) $(HANDOFF_EARLY_MODELS) $(HANDOFF_TILE_EARLY_MODELS)
 handoff-netlists: $(HANDOFF_DIR)/srf_section.v
 handoff-spef: $(HANDOFF_SPEFS)
 handoff-sdc: $(HANDOFF_SDCS)
@@ -113,16 +117,101 @@ $(HANDOFF_DIR)/srf_tile_%.spef: $(HANDOFF_TILE_DB) flow/handoff/spef.tcl flow/ha
 
 # LIBERTY
 # One session a corner, with only that corner loaded, from the top's database with the tile's views.
-$(HANDOFF_DIR)/srf_section_%.lib: $(HANDOFF_DIR)/srf_section_%.spef $(HANDOFF_TILE_VIEWS)/srf_tile_%.lib \
+# This is write_timing_model's library with the derates put in, before its output tables are set.
+# The checks are single values at an ideal input edge. A transition axis (for example 4 12 30 70 150
+# 300, which covers a BUFx4 at the chip over 3 to 46 fF) makes them tables. At SS on run E3's top it
+# took 1291 s at 4 threads, but the method check after the passes then failed by 16.4 ps, so the axis
+# stays off until that is understood.
+HANDOFF_MODEL_TRANSITIONS ?=
+
+$(HANDOFF_DIR)/srf_section_%_model.lib: $(HANDOFF_DIR)/srf_section_%.spef $(HANDOFF_TILE_VIEWS)/srf_tile_%.lib \
 		sdc/srf_section_views.sdc sdc/srf_section_func.sdc flow/handoff/model.tcl flow/common/derate_model.tcl
 	$(call HANDOFF_LIBS,$*) HANDOFF_TILE_LIB=$(HANDOFF_TILE_VIEWS)/srf_tile_$*.lib HANDOFF_CORNER=$* \
 	HANDOFF_SECTION_DB=$(HANDOFF_SECTION_DB) HANDOFF_SECTION_SPEF=$< HANDOFF_MODEL=$@.new \
 	HANDOFF_VIEWS_SDC=$(abspath sdc/srf_section_views.sdc) SECTION_SDC_DIR=$(abspath sdc) \
-		$(HANDOFF_OPENROAD) flow/handoff/model.tcl > $(HANDOFF_DIR)/liberty_$*.log 2>&1 \
-		|| { tail -20 $(HANDOFF_DIR)/liberty_$*.log; exit 1; }
-	grep -E "^(PASS|FAIL|Model)" $(HANDOFF_DIR)/liberty_$*.log
+	HANDOFF_MODEL_TRANSITIONS="$(HANDOFF_MODEL_TRANSITIONS)" \
+		$(HANDOFF_OPENROAD) flow/handoff/model.tcl > $(HANDOFF_DIR)/liberty_$*_model.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/liberty_$*_model.log; exit 1; }
+	grep -E "^(PASS|FAIL|Model)" $(HANDOFF_DIR)/liberty_$*_model.log
 	rm -f $@.new.raw
 	mv $@.new $@
+
+# TILE EARLY VIEWS
+# The plain earliest and latest arrival of every tile output edge, from the tile's final database and
+# SPEF with its views constraints and each corner's clock slew as the view script sets it, and a
+# library that equals the tile's late view but for its clocked output and feedthrough tables.
+HANDOFF_TILE_SPEF_SOURCE ?= $(HANDOFF_TILE_RESULTS)/6_final.spef
+HANDOFF_CLOCK_SLEWS := $(shell sed -n 's/.*set_input_transition \[dict get {\([^}]*\)} $$corner\] \[get_ports clk\].*/\1/p' \
+	flow/srf_tile/views.tcl)
+HANDOFF_CLOCK_SLEW = $$(printf '%s\n' $(HANDOFF_CLOCK_SLEWS) | sed -n '/^$(1)$$/{n;p;}')
+
+$(HANDOFF_DIR)/tile_arrivals_%.tsv: $(HANDOFF_TILE_DB) $(HANDOFF_TILE_SPEF_SOURCE) $(HANDOFF_TILE_VIEWS)/srf_tile_%.lib \
+		sdc/srf_tile_views.sdc sdc/srf_tile_flow.sdc sdc/srf_tile_func.sdc flow/srf_tile/views.tcl \
+		flow/handoff/tile_arrivals.tcl flow/handoff/wrapper.tcl
+	@test -n "$(call HANDOFF_CLOCK_SLEW,$*)" || { echo "FAIL  no clk slew for $* in flow/srf_tile/views.tcl"; exit 1; }
+	mkdir -p $(HANDOFF_DIR)
+	$(call HANDOFF_LIBS,$*) HANDOFF_CORNER=$* HANDOFF_TILE_DB=$(HANDOFF_TILE_DB) HANDOFF_TILE_SPEF=$(HANDOFF_TILE_SPEF_SOURCE) \
+	HANDOFF_TILE_LIB=$(HANDOFF_TILE_VIEWS)/srf_tile_$*.lib HANDOFF_SDC_DIR=$(abspath sdc) \
+	HANDOFF_CLOCK_SLEW=$(call HANDOFF_CLOCK_SLEW,$*) HANDOFF_EARLY_ARRIVALS=$@.new \
+		$(HANDOFF_OPENROAD) flow/handoff/tile_arrivals.tcl > $(HANDOFF_DIR)/tile_arrivals_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/tile_arrivals_$*.log; exit 1; }
+	grep -E "^(PASS|FAIL)" $(HANDOFF_DIR)/tile_arrivals_$*.log
+	mv $@.new $@
+
+HANDOFF_TILE_EARLY = HANDOFF_EARLY_CELL=srf_tile HANDOFF_CORNER=$(1) HANDOFF_MODEL=$(HANDOFF_TILE_VIEWS)/srf_tile_$(1).lib \
+	HANDOFF_EARLY_ARRIVALS=$(HANDOFF_DIR)/tile_arrivals_$(1).tsv HANDOFF_EARLY_NETLIST=$(HANDOFF_DIR)/srf_tile.v \
+	HANDOFF_EARLY_OUT=$(HANDOFF_DIR)/tile_$(1)_late.tsv HANDOFF_CLOCK_SLEW=$(call HANDOFF_CLOCK_SLEW,$(1))
+
+$(HANDOFF_DIR)/srf_tile_%_early.lib: $(HANDOFF_TILE_VIEWS)/srf_tile_%.lib $(HANDOFF_DIR)/tile_arrivals_%.tsv \
+		$(HANDOFF_DIR)/srf_section.v flow/handoff/early.tcl flow/handoff/wrapper.tcl
+	$(call HANDOFF_TILE_EARLY,$*) HANDOFF_EARLY_STEP=write HANDOFF_EARLY_MODEL=$@.new \
+		$(HANDOFF_STA) flow/handoff/early.tcl > $(HANDOFF_DIR)/liberty_tile_$*_write.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/liberty_tile_$*_write.log; exit 1; }
+	$(call HANDOFF_TILE_EARLY,$*) HANDOFF_EARLY_STEP=check HANDOFF_EARLY_MODEL=$@.new \
+		$(HANDOFF_STA) flow/handoff/early.tcl > $(HANDOFF_DIR)/liberty_tile_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/liberty_tile_$*.log; exit 1; }
+	grep -E "^(PASS|FAIL)" $(HANDOFF_DIR)/liberty_tile_$*_write.log $(HANDOFF_DIR)/liberty_tile_$*.log
+	mv $@.new $@
+
+# SECTION LATE AND EARLY LIBERTY
+# The derated earliest and latest arrival of every output edge from each clock, in the routed top with
+# the tile's late views for max paths and its early views for min paths, at 10 and 30 fF port loads.
+# Both libraries take their clocked output tables from write_timing_model's, set on those arrivals.
+# The chip reads the early library with -min beside the late one with -max.
+$(HANDOFF_DIR)/early_%.tsv: $(HANDOFF_DIR)/srf_section_%.spef $(HANDOFF_TILE_VIEWS)/srf_tile_%.lib $(HANDOFF_DIR)/srf_tile_%_early.lib \
+		flow/handoff/early_arrivals.tcl flow/handoff/wrapper.tcl
+	$(call HANDOFF_LIBS,$*) HANDOFF_TILE_LIB=$(HANDOFF_TILE_VIEWS)/srf_tile_$*.lib HANDOFF_TILE_EARLY_LIB=$(HANDOFF_DIR)/srf_tile_$*_early.lib \
+	HANDOFF_CORNER=$* HANDOFF_SECTION_DB=$(HANDOFF_SECTION_DB) HANDOFF_SECTION_SPEF=$< HANDOFF_EARLY_ARRIVALS=$@.new \
+		$(HANDOFF_OPENROAD) flow/handoff/early_arrivals.tcl > $(HANDOFF_DIR)/early_arrivals_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/early_arrivals_$*.log; exit 1; }
+	grep -E "^(PASS|FAIL)" $(HANDOFF_DIR)/early_arrivals_$*.log
+	mv $@.new $@
+
+HANDOFF_INTERMEDIATES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/early_$(corner).tsv $(HANDOFF_DIR)/tile_arrivals_$(corner).tsv \
+	$(HANDOFF_DIR)/srf_section_$(corner)_model.lib)
+.SECONDARY: $(HANDOFF_INTERMEDIATES)
+
+HANDOFF_EARLY = HANDOFF_EARLY_CELL=srf_section HANDOFF_CORNER=$(1) HANDOFF_MODEL=$(HANDOFF_DIR)/srf_section_$(1)_model.lib \
+	HANDOFF_EARLY_ARRIVALS=$(HANDOFF_DIR)/early_$(1).tsv HANDOFF_EARLY_NETLIST=$(HANDOFF_DIR)/srf_section.v \
+	HANDOFF_EARLY_OUT=$(HANDOFF_DIR)/early_$(1)_late.tsv
+
+$(HANDOFF_DIR)/srf_section_%.lib: $(HANDOFF_DIR)/srf_section_%_model.lib $(HANDOFF_DIR)/early_%.tsv $(HANDOFF_DIR)/srf_section.v \
+		flow/handoff/early.tcl flow/handoff/wrapper.tcl
+	$(call HANDOFF_EARLY,$*) HANDOFF_EARLY_STEP=write HANDOFF_LATE_MODEL=$@.new \
+	HANDOFF_EARLY_MODEL=$(HANDOFF_DIR)/srf_section_$*_early.lib.new \
+		$(HANDOFF_STA) flow/handoff/early.tcl > $(HANDOFF_DIR)/liberty_$*_write.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/liberty_$*_write.log; exit 1; }
+	$(call HANDOFF_EARLY,$*) HANDOFF_EARLY_STEP=check HANDOFF_LATE_MODEL=$@.new \
+	HANDOFF_EARLY_MODEL=$(HANDOFF_DIR)/srf_section_$*_early.lib.new \
+		$(HANDOFF_STA) flow/handoff/early.tcl > $(HANDOFF_DIR)/liberty_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/liberty_$*.log; exit 1; }
+	grep -E "^(PASS|FAIL)" $(HANDOFF_DIR)/liberty_$*_write.log $(HANDOFF_DIR)/liberty_$*.log
+	mv $@.new $@
+	mv $(HANDOFF_DIR)/srf_section_$*_early.lib.new $(HANDOFF_DIR)/srf_section_$*_early.lib
+
+# Both libraries are written by the rule above.
+$(HANDOFF_DIR)/srf_section_%_early.lib: $(HANDOFF_DIR)/srf_section_%.lib
+	@test -f $@ || { echo "FAIL  $@ missing: remove $< to write both libraries again"; exit 1; }
 
 # NETLISTS
 # The tile's netlist is a file of its own, which the integrator reads ahead of the section's.
@@ -174,15 +263,29 @@ $(HANDOFF_DIR)/srf_section.upf: upf/srf_section.upf $(HANDOFF_SECTION_DB) flow/h
 	mv $@.new $@
 
 # ARCS AGAINST FLAT TIMING
-# A few stream, tap and ring ports of the Liberty model, read back in a wrapper, against flat timing of
-# both routed netlists with the hand-off parasitics, at each corner.
+# Stream, tap, ring and regulator ports of the Liberty models, read back in a wrapper with the late
+# library for max paths and the early one for min paths, against flat timing of both routed netlists
+# with the hand-off parasitics, at each corner. Each tile serves four hops, so tile k takes bits
+# 128k to 128k+127 of tap_wr_data, 20k to 20k+19 of each stream select and 4k to 4k+3 of each
+# enable. Every request kind is measured on tiles 0, 3 and 7, because the port buffers of the eight
+# copies drive their requests with different slews. pwr_sw_good is left out: it enters a synchronizer,
+# and the model rightly has no hold arc on it.
 HANDOFF_ARC_PORTS = eb_in_data[0] eb_in_valid[15] wb_in_data[511] eb_out_data[0] wb_out_data[0] wb_out_valid[15] \
-	tap_wr_data[0] tap_rd0_stream[0] tap_wr_en[31] tap_rd0_data[1023] tap_rd1_valid[31] \
-	ring_in_data[0] ring_in_valid ring_out_data[31] pwr_sw_enable
+	tap_rd0_data[1023] tap_rd1_valid[31] ring_in_data[0] ring_in_valid ring_out_data[31] pwr_sw_enable \
+	tap_wr_data[0] tap_wr_data[450] tap_wr_data[1000] tap_wr_en[1] tap_wr_en[13] tap_wr_en[31] \
+	tap_wr_stream[7] tap_wr_stream[65] tap_wr_stream[155] tap_rd0_en[2] tap_rd0_en[14] tap_rd0_en[29] \
+	tap_rd0_stream[0] tap_rd0_stream[72] tap_rd0_stream[147] tap_rd1_en[3] tap_rd1_en[15] tap_rd1_en[30] \
+	tap_rd1_stream[13] tap_rd1_stream[78] tap_rd1_stream[159]
 
-$(HANDOFF_DIR)/arcs_%.log: $(HANDOFF_DIR)/srf_section_%.lib $(HANDOFF_DIR)/srf_section_%.spef $(HANDOFF_DIR)/srf_tile_%.spef \
-		$(HANDOFF_DIR)/srf_section.v flow/handoff/arcs.tcl
+# The early library is the one that min paths read. Set empty, the late library is read alone for
+# both, as for a model without early arcs (remove the arcs logs when changing it).
+HANDOFF_ARCS_EARLY_SUFFIX ?= _early
+
+$(HANDOFF_DIR)/arcs_%.log: $(HANDOFF_DIR)/srf_section_%.lib $(HANDOFF_DIR)/srf_section_%$(HANDOFF_ARCS_EARLY_SUFFIX).lib \
+		$(HANDOFF_DIR)/srf_section_%.spef $(HANDOFF_DIR)/srf_tile_%.spef $(HANDOFF_DIR)/srf_section.v flow/handoff/arcs.tcl \
+		flow/handoff/wrapper.tcl
 	HANDOFF_ARCS_SIDE=model HANDOFF_CORNER=$* HANDOFF_MODEL=$< HANDOFF_SECTION_NETLIST=$(HANDOFF_DIR)/srf_section.v \
+	HANDOFF_EARLY_MODEL=$(HANDOFF_DIR)/srf_section_$*$(HANDOFF_ARCS_EARLY_SUFFIX).lib \
 	HANDOFF_ARC_PORTS="$(HANDOFF_ARC_PORTS)" HANDOFF_ARCS_OUT=$(HANDOFF_DIR)/arcs_$*_model.tsv \
 		$(HANDOFF_STA) flow/handoff/arcs.tcl > $(HANDOFF_DIR)/arcs_$*_model.log 2>&1 \
 		|| { tail -20 $(HANDOFF_DIR)/arcs_$*_model.log; exit 1; }
@@ -195,13 +298,45 @@ $(HANDOFF_DIR)/arcs_%.log: $(HANDOFF_DIR)/srf_section_%.lib $(HANDOFF_DIR)/srf_s
 	sed -n '/^port /,$$p' $@.new
 	mv $@.new $@
 
-# BAD INPUT
-# The LEF read-back must refuse the abstract cut off halfway through its pins.
-handoff-test: $(HANDOFF_DIR)/srf_section.lef
+# BAD INPUTS AND THE ARC BOUND
+# Each read-back must refuse its bad input: the LEF abstract cut off halfway through its pins, the late
+# library in place of the section's early one, write_timing_model's own library in place of the late
+# one set on the measured arrivals, and the tile's late view in place of its early one. Every arc
+# class must then hold the bound at every corner.
+handoff-test: $(HANDOFF_DIR)/srf_section.lef $(HANDOFF_DIR)/srf_section_slow_early.lib $(HANDOFF_DIR)/srf_tile_slow_early.lib \
+		$(HANDOFF_ARCS)
 	head -n $$(( $$(wc -l < $<) / 2 )) $< > $(HANDOFF_DIR)/truncated.lef
 	! HANDOFF_LEF=$(HANDOFF_DIR)/truncated.lef $(HANDOFF_LEF_CHECK) > $(HANDOFF_DIR)/truncated_lef.log 2>&1
 	grep -q "^FAIL  read_lef: ODB-0292" $(HANDOFF_DIR)/truncated_lef.log
 	@echo "truncated LEF: refused as expected"
+
+	sed '1s/^library (srf_section_slow) {$$/library (srf_section_slow_early) {/' $(HANDOFF_DIR)/srf_section_slow.lib \
+		> $(HANDOFF_DIR)/late_as_early.lib
+	! $(call HANDOFF_EARLY,slow) HANDOFF_EARLY_STEP=check HANDOFF_LATE_MODEL=$(HANDOFF_DIR)/srf_section_slow.lib \
+	HANDOFF_EARLY_MODEL=$(HANDOFF_DIR)/late_as_early.lib $(HANDOFF_STA) flow/handoff/early.tcl > $(HANDOFF_DIR)/late_as_early.log 2>&1
+	grep -q "^FAIL  slow: srf_section, .* early arrivals within" $(HANDOFF_DIR)/late_as_early.log
+	@echo "late library as the early one: refused as expected"
+
+	! $(call HANDOFF_EARLY,slow) HANDOFF_EARLY_STEP=check HANDOFF_LATE_MODEL=$(HANDOFF_DIR)/srf_section_slow_model.lib \
+	HANDOFF_EARLY_MODEL=$(HANDOFF_DIR)/srf_section_slow_early.lib $(HANDOFF_STA) flow/handoff/early.tcl \
+		> $(HANDOFF_DIR)/model_as_late.log 2>&1
+	grep -q "^FAIL  slow: srf_section, .* late within [0-9.]* ps of the measured" $(HANDOFF_DIR)/model_as_late.log
+	@echo "write_timing_model's library as the late one: refused as expected"
+
+	sed '1s/^library (srf_tile_slow) {$$/library (srf_tile_slow_early) {/' $(HANDOFF_TILE_VIEWS)/srf_tile_slow.lib \
+		> $(HANDOFF_DIR)/tile_late_as_early.lib
+	! $(call HANDOFF_TILE_EARLY,slow) HANDOFF_EARLY_STEP=check HANDOFF_EARLY_MODEL=$(HANDOFF_DIR)/tile_late_as_early.lib \
+		$(HANDOFF_STA) flow/handoff/early.tcl > $(HANDOFF_DIR)/tile_late_as_early.log 2>&1
+	grep -q "^FAIL  slow: srf_tile, .* early arrivals within" $(HANDOFF_DIR)/tile_late_as_early.log
+	@echo "tile late view as the early one: refused as expected"
+
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+		grep -E "^(PASS|FAIL)  $$corner: .*(model less flat|no arc measured)" $(HANDOFF_DIR)/arcs_$$corner.log; \
+		grep -q -E "^PASS  $$corner: .* arc classes within the bound" $(HANDOFF_DIR)/arcs_$$corner.log || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "arcs: every class within the bound at every corner"; \
+	else echo "arcs: some class out of the bound or not measured"; fi; \
+	exit $$status
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)

@@ -1,59 +1,43 @@
 set side $::env(HANDOFF_ARCS_SIDE)
 set corner $::env(HANDOFF_CORNER)
+if { ![info exists ::env(HANDOFF_ARC_LOAD)] } {
+  set ::env(HANDOFF_ARC_LOAD) 10
+}
 set started [clock seconds]
 
 # MODEL SIDE
-# The Liberty model is read back and placed alone in a wrapper with the section's own ports.
+# The late library is read for max paths and the early one for min paths, and the model is placed
+# alone in a wrapper with the section's own ports. Given the late library as the early one, the
+# model side reads that library alone for both, as a chip would read a model without early arcs.
 if { $side eq "model" } {
+  source [file join [file dirname [info script]] wrapper.tcl]
   set model $::env(HANDOFF_MODEL)
-  if { [catch { read_liberty $model } error] } {
-    puts "FAIL  read_liberty [file tail $model]: $error"
-    exit 1
+  set early_model $::env(HANDOFF_EARLY_MODEL)
+  if { $early_model eq $model } {
+    set reads [list {} $model]
+    set libraries [list srf_section_$corner]
+  } else {
+    set reads [list -max $model -min $early_model]
+    set libraries [list srf_section_$corner srf_section_${corner}_early]
   }
-  set stream [open $::env(HANDOFF_SECTION_NETLIST)]
-  set ports {}
-  set inside 0
-  while { [gets $stream line] >= 0 } {
-    if { [regexp {^module srf_section\M} $line] } {
-      set inside 1
-    } elseif { $inside && [regexp {^endmodule} $line] } {
-      break
-    } elseif { $inside && [regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\S+);} $line -> direction range name] } {
-      lappend ports [list $direction [string trim $range] $name]
+  foreach {flag file} $reads {
+    if { [catch { read_liberty {*}$flag $file } error] } {
+      puts "FAIL  read_liberty $flag [file tail $file]: $error"
+      exit 1
     }
   }
-  close $stream
-  set bits 0
-  foreach port $ports {
-    lassign $port direction range name
-    incr bits [expr { [regexp {\[(\d+):(\d+)\]} $range -> high low] ? abs($high - $low) + 1 : 1 }]
-  }
-  set library [get_libs -quiet srf_section_$corner]
-  set cell [get_lib_cells -quiet srf_section_$corner/srf_section]
-  if { $cell eq "" } {
-    puts "FAIL  [file tail $model]: no cell srf_section in library srf_section_$corner"
-    exit 1
-  }
-  set pins [llength [lmap pin [get_lib_pins -quiet srf_section_$corner/srf_section/*] {
-    if { [$pin is_bus] } continue
-    set pin
-  }]]
   set wrapper [file rootname $::env(HANDOFF_ARCS_OUT)].v
-  set target [open $wrapper w]
-  puts $target "module handoff_section ([join [lmap port $ports { lindex $port 2 }] {, }]);"
-  foreach port $ports {
-    puts $target "  [lindex $port 0] [lindex $port 1] [lindex $port 2];"
+  set bits [handoff_wrapper $::env(HANDOFF_SECTION_NETLIST) srf_section $wrapper]
+  foreach library $libraries {
+    set pins [handoff_cell_pins $library srf_section]
+    puts [format "%s  %s: cell srf_section, %d lib pins for %d netlist port bits" \
+      [expr { $pins == $bits ? "PASS" : "FAIL" }] $library $pins $bits]
+    if { $pins != $bits } {
+      exit 1
+    }
   }
-  puts $target "  srf_section u_section ([join [lmap port $ports { format ".%s(%s)" [lindex $port 2] [lindex $port 2] }] {, }]);"
-  puts $target "endmodule"
-  close $target
   read_verilog $wrapper
-  link_design handoff_section
-  puts [format "%s  %s: cell srf_section, %d lib pins for %d netlist port bits" \
-    [expr { $pins == $bits ? "PASS" : "FAIL" }] [file tail $model] $pins $bits]
-  if { $pins != $bits } {
-    exit 1
-  }
+  link_design handoff_srf_section
 }
 
 # FLAT SIDE
@@ -70,7 +54,8 @@ if { $side eq "flat" } {
 
 # CONSTRAINTS
 # Plain clocks at the ports, a zero port delay on every port measured, and the derates only on the flat
-# side, whose model carries them. Loads go on before the parasitics.
+# side, whose model carries them. Loads go on before the parasitics. The comparison is made at 10 fF,
+# the load at which the model's output tables are set, unless another port load is given.
 create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_propagated_clock [all_clocks]
@@ -97,7 +82,7 @@ foreach port $measured {
   } else {
     set clock [expr { [string match ring_* [get_full_name $port]] || [string match pwr_* [get_full_name $port]] ? "ring_clk" : "clk" }]
     set_output_delay 0 -clock $clock $port
-    set_load 10 $port
+    set_load $::env(HANDOFF_ARC_LOAD) $port
   }
 }
 
@@ -105,6 +90,27 @@ if { $side eq "flat" } {
   read_spef $::env(HANDOFF_SECTION_SPEF)
   foreach tile {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7} {
     read_spef -path $tile $::env(HANDOFF_TILE_SPEF)
+  }
+}
+
+# ARC CLASSES
+# Tap requests and operands, stream ports at both edges, and the ring and regulator ports. A measured
+# port outside these stops the run, so that no arc is left without a bound.
+set group_names {tap "tap" stream "stream" ring "ring and regulator"}
+proc port_group { name } {
+  foreach {group patterns} {tap {tap_*} stream {eb_* wb_*} ring {ring_* pwr_*}} {
+    foreach pattern $patterns {
+      if { [string match $pattern $name] } {
+        return $group
+      }
+    }
+  }
+  return ""
+}
+foreach port $measured {
+  if { [port_group [get_full_name $port]] eq "" } {
+    puts "FAIL  [get_full_name $port] belongs to no arc class"
+    exit 1
   }
 }
 
@@ -168,6 +174,7 @@ if { $side eq "flat" } {
   }
   close $stream
   set lonely 0
+  set classes {}
   puts [format "%-20s %-9s %-10s %9s %9s %9s" port clock arc "model ps" "flat ps" "diff ps"]
   foreach key [lsort -unique [concat [dict keys $figures] [dict keys $model_figures]]] {
     lassign $key name clock arc
@@ -178,6 +185,7 @@ if { $side eq "flat" } {
       set difference "-"
     } else {
       set difference [format %+.1f [expr { $model_value - $flat_value }]]
+      dict lappend classes [list [port_group $name] $arc] $difference
     }
     puts [format "%-20s %-9s %-10s %9s %9s %9s" $name $clock $arc $model_value $flat_value $difference]
   }
@@ -186,4 +194,40 @@ if { $side eq "flat" } {
     exit 1
   }
   puts "PASS  $corner: every arc measured on both sides"
+
+  # BOUND
+  # Every arc agrees with flat timing within 5 ps, and none is more than 2.5 ps optimistic for the
+  # analysis that reads it: a check or a late delay below flat, an early delay above it.
+  set arc_names {setup "inputs, setup" hold "inputs, hold" "delay max" "outputs, late delay" \
+    "delay min" "outputs, early delay"}
+  set failed 0
+  set counted 0
+  foreach group {tap stream ring} {
+    foreach arc {setup hold "delay max" "delay min"} {
+      set label "[dict get $group_names $group] [dict get $arc_names $arc]"
+      if { $arc eq "delay min" } {
+        lassign {-5.0 2.5} low high
+      } else {
+        lassign {-2.5 5.0} low high
+      }
+      incr counted
+      set key [list $group $arc]
+      if { ![dict exists $classes $key] } {
+        puts "FAIL  $corner: $label, no arc measured"
+        incr failed
+        continue
+      }
+      set differences [lsort -real [dict get $classes $key]]
+      set smallest [lindex $differences 0]
+      set largest [lindex $differences end]
+      set verdict [expr { $smallest >= $low && $largest <= $high ? "PASS" : "FAIL" }]
+      if { $verdict eq "FAIL" } {
+        incr failed
+      }
+      puts [format "%s  %s: %s, %d arcs, model less flat %+.1f to %+.1f ps (bound %+.1f to %+.1f)" \
+        $verdict $corner $label [llength $differences] $smallest $largest $low $high]
+    }
+  }
+  puts [format "%s  %s: %d of %d arc classes within the bound at %s fF" [expr { $failed ? "FAIL" : "PASS" }] \
+    $corner [expr { $counted - $failed }] $counted $::env(HANDOFF_ARC_LOAD)]
 }

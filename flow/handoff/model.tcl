@@ -30,8 +30,10 @@ write_timing_model -library_name srf_section_$corner -cell_name srf_section $raw
 # DERATED MODEL
 # The section's reader may derate the clocked outputs once more, which counts the OCV twice on them
 # and is pessimistic. The model keeps them scaled, because it cannot know how it will be read.
+# The chip drives every input from its own buffer, at whatever slew its wiring gives, so every check is
+# a table on the input transition when an axis is given.
 source [file join [file dirname [info script]] .. common derate_model.tcl]
-set figures [derate_model::measure $corner {clk ring_clk} $raw scaled]
+set figures [derate_model::measure $corner {clk ring_clk} $raw scaled $::env(HANDOFF_MODEL_TRANSITIONS)]
 derate_model::write $corner $raw $model $figures \
   "setup, hold and clocked output arcs carry the OCV derates of the functional constraints"
 puts "Model $corner written in [expr { [clock seconds] - $started }] s"

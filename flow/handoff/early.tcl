@@ -1,0 +1,290 @@
+set step $::env(HANDOFF_EARLY_STEP)
+set corner $::env(HANDOFF_CORNER)
+set cell $::env(HANDOFF_EARLY_CELL)
+set late_model $::env(HANDOFF_MODEL)
+set early_model $::env(HANDOFF_EARLY_MODEL)
+set anchored_model [expr { [info exists ::env(HANDOFF_LATE_MODEL)] ? $::env(HANDOFF_LATE_MODEL) : "" }]
+source [file join [file dirname [info script]] wrapper.tcl]
+
+# READ CONDITIONS
+# The section's tables are set at the 10 fF port load of its arrivals. The tile's are set with no port
+# load and the clock slew of its views, as its views were written.
+set load [dict get {srf_section 10 srf_tile 0} $cell]
+
+# The early table keeps the late table's load slope, scaled by the ratio of the derates that each
+# carries, so early(C) = early(C0) + k * (late(C) - late(C0)). The section's late tables carry the
+# 1.05 late derate and its early arrivals the 0.95 early one. The tile's views carry none. For the
+# section a straight term in C is added to both tables, so that they also read the arrival measured at
+# the second load, because write_timing_model's slope is the driver's alone and leaves out the output
+# net's resistance into the load.
+set slope [dict get [list srf_section [expr { 0.95 / 1.05 }] srf_tile 1.0] $cell]
+
+# MEASURED ARRIVALS
+# Earliest and latest arrival of each output edge from each clock or feedthrough input, for the
+# section at a second load as well.
+set second_load [dict get {srf_section 30 srf_tile {}} $cell]
+set measured_early {}
+set measured_late {}
+set measured_early_second {}
+set measured_late_second {}
+set stream [open $::env(HANDOFF_EARLY_ARRIVALS)]
+while { [gets $stream line] >= 0 } {
+  set fields [split $line \t]
+  lassign $fields name from rf early late early_second late_second
+  if { [llength $fields] != ($second_load eq "" ? 5 : 7) } {
+    puts "FAIL  $corner: unexpected line in [file tail $::env(HANDOFF_EARLY_ARRIVALS)]: $line"
+    exit 1
+  }
+  set key [list $name $from $rf]
+  dict set measured_early $key $early
+  dict set measured_late $key $late
+  if { $second_load ne "" } {
+    dict set measured_early_second $key $early_second
+    dict set measured_late_second $key $late_second
+  }
+}
+close $stream
+if { [dict size $measured_early] == 0 } {
+  puts "FAIL  $corner: no arrivals in [file tail $::env(HANDOFF_EARLY_ARRIVALS)]"
+  exit 1
+}
+
+# WRAPPER
+# The late library as written alone while the others are written. For the check, the late library
+# that is handed off with -max and the early one with -min.
+set handed_late [expr { $anchored_model ne "" ? $anchored_model : $late_model }]
+if { $step eq "write" } {
+  set reads [list {} $late_model]
+  set libraries [list ${cell}_$corner]
+} else {
+  set reads [list -max $handed_late -min $early_model]
+  set libraries [list ${cell}_$corner ${cell}_${corner}_early]
+}
+foreach {flag file} $reads {
+  if { [catch { read_liberty {*}$flag $file } error] } {
+    puts "FAIL  read_liberty $flag [file tail $file]: $error"
+    exit 1
+  }
+}
+set wrapper [file rootname $::env(HANDOFF_EARLY_OUT)].v
+set bits [handoff_wrapper $::env(HANDOFF_EARLY_NETLIST) $cell $wrapper]
+foreach library $libraries {
+  set pins [handoff_cell_pins $library $cell]
+  if { $pins != $bits } {
+    puts "FAIL  $library: $pins lib pins for $bits netlist port bits"
+    exit 1
+  }
+}
+read_verilog $wrapper
+link_design handoff_$cell
+
+# CONSTRAINTS
+# Clocks, output capture and loads of the measurement, so that each table is read where its arrival
+# was measured.
+create_clock -name clk -period 1000 [get_ports clk]
+if { $cell eq "srf_section" } {
+  create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+} else {
+  set_input_transition $::env(HANDOFF_CLOCK_SLEW) [get_ports clk]
+}
+set_propagated_clock [all_clocks]
+set_load $load [all_outputs]
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set_output_delay 0 -clock [expr { [string match ring_* $name] || [string match pwr_* $name] ? "ring_clk" : "clk" }] $port
+}
+foreach key [dict keys $measured_early] {
+  set from [lindex $key 1]
+  if { [get_clocks -quiet $from] eq "" } {
+    set_input_delay 0 -clock clk [get_ports $from]
+  }
+}
+
+# LIBRARIES
+# Each clocked output and feedthrough table is moved so that it reads the measured arrival at the
+# measurement's load and keeps the late table's load slope. Transitions, checks and clock tree paths
+# stay as in the late library. For the section the late library is set the same way on its own
+# measured late arrival, because write_timing_model builds its tables from the arrival with the port
+# load set aside and adds only the driver's own change in delay, which leaves out the delay of the
+# output net's resistance into that load.
+proc anchored_copy { source_file target_file library comment offsets slope table_types } {
+  upvar corner corner cell cell
+  set source [open $source_file]
+  set target [open $target_file w]
+  set moved 0
+  set renamed 0
+  set pin ""
+  set related ""
+  set type ""
+  set group ""
+  while { [gets $source line] >= 0 } {
+    if { [regexp {^library \((\w+)\) \{$} $line -> name] } {
+      if { $name ne "${cell}_$corner" } {
+        puts "FAIL  $corner: [file tail $source_file] is library $name"
+        exit 1
+      }
+      set line "library ($library) \{"
+      incr renamed
+    } elseif { [regexp {^(\s*)comment\s*:} $line -> indent] && $renamed == 1 } {
+      set line "${indent}comment : \"$comment\";"
+      incr renamed
+    } elseif { [regexp {^\s*(pin|bus|bundle)\("(.*)"\)} $line -> level pin] } {
+      set type ""
+      set related ""
+      set capacitance 0.0
+    } elseif { [regexp {^\s*capacitance : ([-0-9.eE+]+);} $line -> capacitance] } {
+    } elseif { [regexp {^\s*index_1\("([^"]*)"\)} $line -> index] } {
+      set loads [split [string map {" " ""} $index] ,]
+    } elseif { [regexp {related_pin : "(.*)";} $line -> related] } {
+    } elseif { [regexp {timing_type : (\w+);} $line -> type] } {
+    } elseif { [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} \
+      $line -> group] } {
+      set loads {}
+    } elseif { [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail] } {
+      if { $type in $table_types && $group in {cell_rise cell_fall} } {
+        set key [list $pin $related [expr { $group eq "cell_rise" ? "rise" : "fall" }]]
+        if { ![dict exists $offsets $key] } {
+          puts "FAIL  $corner: no measured arrival at $pin from $related ($group)"
+          exit 1
+        }
+        lassign [dict get $offsets $key] anchor read_late extra load
+        set values [split $values ,]
+        set reference [expr { $capacitance + $load }]
+        if { [llength $loads] == 0 && [llength $values] == 1 } {
+          set loads [list $reference]
+        }
+        if { [llength $values] != [llength $loads] } {
+          puts "FAIL  $corner: table of $pin from $related ($group) is not one row on the load axis"
+          exit 1
+        }
+        set line "$head[join [lmap value $values axis $loads {
+          format %.5f [expr { $anchor + $slope * ($value - $read_late) + $extra * ($axis - $reference) }]
+        }] ,]$tail"
+        incr moved
+      } elseif { $type in {setup_rising hold_rising min_clock_tree_path max_clock_tree_path} \
+        || $group in {rise_transition fall_transition} } {
+      } else {
+        puts "FAIL  $corner: arc of type '$type' with table '$group' at $pin, which the early library does not cover"
+        exit 1
+      }
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  if { $renamed != 2 || $moved != [dict size $offsets] } {
+    puts "FAIL  $corner: library renamed and commented $renamed times, $moved of [dict size $offsets] tables moved"
+    exit 1
+  }
+  return $moved
+}
+
+if { $step eq "write" } {
+  set table_types [expr { $cell eq "srf_tile" ? {rising_edge combinational} : {rising_edge} }]
+  set model_late {}
+  foreach arrival_load [concat $load $second_load] {
+    set_load $arrival_load [all_outputs]
+    dict for {key early} $measured_early {
+      lassign $key name from rf
+      set late [handoff_arrival $from $name $rf max]
+      if { $late eq "" } {
+        puts "FAIL  $corner: the late library has no arc to $name from $from ($rf)"
+        exit 1
+      }
+      dict lappend model_late $key $late
+    }
+  }
+  set_load $load [all_outputs]
+
+  set early_offsets {}
+  set late_offsets {}
+  dict for {key reads} $model_late {
+    set read_late [lindex $reads 0]
+    set early [dict get $measured_early $key]
+    set late [dict get $measured_late $key]
+    if { $second_load eq "" } {
+      lassign {0.0 0.0} early_extra late_extra
+    } else {
+      set read_step [expr { [lindex $reads 1] - $read_late }]
+      set span [expr { $second_load - $load }]
+      set early_extra [expr { ([dict get $measured_early_second $key] - $early - $slope * $read_step) / $span }]
+      set late_extra [expr { ([dict get $measured_late_second $key] - $late - $read_step) / $span }]
+    }
+    dict set early_offsets $key [list $early $read_late $early_extra $load]
+    dict set late_offsets $key [list $late $read_late $late_extra $load]
+  }
+
+  set target [open $::env(HANDOFF_EARLY_OUT) w]
+  dict for {key reads} $model_late {
+    puts $target [join [concat $key [format %.3f [lindex $reads 0]]] \t]
+  }
+  close $target
+
+  set derates [expr { $cell eq "srf_section" ? "derated" : "plain" }]
+  set arcs [expr { $cell eq "srf_section" ? "clocked output arcs" : "clocked output and feedthrough arcs" }]
+  set moved [anchored_copy $late_model $early_model ${cell}_${corner}_early \
+    "$arcs carry the $derates early arrival; setup and hold arcs equal the late library's" \
+    $early_offsets $slope $table_types]
+  set extras [lsort -real [lmap {key offset} $early_offsets { lindex $offset 2 }]]
+  puts [format "PASS  %s: %s early library, %d output tables set on the %s early arrival at %s fF, load slope %.4f of the late, %+.3f to %+.3f ps/fF added" \
+    $corner $cell $moved $derates $load $slope [lindex $extras 0] [lindex $extras end]]
+
+  if { $anchored_model ne "" } {
+    set shifts [lsort -real [lmap {key offset} $late_offsets { expr { [lindex $offset 0] - [lindex $offset 1] } }]]
+    set extras [lsort -real [lmap {key offset} $late_offsets { lindex $offset 2 }]]
+    set moved [anchored_copy $late_model $anchored_model ${cell}_$corner \
+      "setup, hold and clocked output arcs carry the OCV derates of the functional constraints" \
+      $late_offsets 1.0 $table_types]
+    puts [format "PASS  %s: %s late library, %d output tables set on the derated late arrival at %s fF, moved by %+.3f to %+.3f ps, slope %+.3f to %+.3f ps/fF added" \
+      $corner $cell $moved $load [lindex $shifts 0] [lindex $shifts end] [lindex $extras 0] [lindex $extras end]]
+  }
+}
+
+# CHECK
+# Every early arrival must come out of the early library within 0.5 ps of the measured one, at each
+# load measured. The late arrival must equal the measured one within 0.5 ps where the late library is
+# set here, and the late library's own arrival where it is passed on as written.
+if { $step eq "check" } {
+  set model_late {}
+  set stream [open $::env(HANDOFF_EARLY_OUT)]
+  while { [gets $stream line] >= 0 } {
+    set fields [split $line \t]
+    dict set model_late [lrange $fields 0 2] [lindex $fields 3]
+  }
+  close $stream
+  set late_bound [expr { $anchored_model ne "" ? 0.5 : 0.01 }]
+  set early_worst 0.0
+  set late_worst 0.0
+  set missing 0
+  set checked 0
+  foreach check_load [concat $load $second_load] early_targets [list $measured_early $measured_early_second] \
+    late_targets [list $measured_late $measured_late_second] {
+    if { $check_load eq "" } {
+      continue
+    }
+    if { $anchored_model eq "" } {
+      set late_targets $model_late
+    }
+    set_load $check_load [all_outputs]
+    dict for {key early} $early_targets {
+      lassign $key name from rf
+      set model_early [handoff_arrival $from $name $rf min]
+      set model_max [handoff_arrival $from $name $rf max]
+      if { $model_early eq "" || $model_max eq "" || ![dict exists $late_targets $key] } {
+        incr missing
+        continue
+      }
+      set early_worst [expr { max($early_worst, abs($model_early - $early)) }]
+      set late_worst [expr { max($late_worst, abs($model_max - [dict get $late_targets $key])) }]
+      incr checked
+    }
+  }
+  set verdict [expr { $missing == 0 && $checked > 0 && $early_worst <= 0.5 && $late_worst <= $late_bound ? "PASS" : "FAIL" }]
+  puts [format "%s  %s: %s, %d output edges at %s fF, early arrivals within %.3f ps of the measured, late within %.3f ps of the %s, %d missing" \
+    $verdict $corner $cell [dict size $measured_early] [join [concat $load $second_load] " and "] $early_worst $late_worst \
+    [expr { $anchored_model ne "" ? "measured" : "late library" }] $missing]
+  if { $verdict eq "FAIL" } {
+    exit 1
+  }
+}
