@@ -283,7 +283,13 @@ feedthrough arcs itself when it reads a view, so those arcs and the clock
 tree path arcs stay as written and the OCV is counted once. The views session
 reads the tile's SPEF again after its constraints, because parasitics reduced
 while a port load was set keep that load in every arc that
-``write_timing_model`` writes (run H1).
+``write_timing_model`` writes (run H1). Every check of a tile view is a
+table on the input transition (4, 12, 30, 70, 150 and 300 ps), measured with
+the derates once at each transition on every data input, because the
+section drives the tile's pins at 5 to 273 ps and the request pins pass hold
+buffers first. Each corner's view takes the clock slew that the section's
+leaves give the tile (20, 14 and 11.5 ps at SS, TT and FF). Run H2 compares
+the checks with flat timing.
 
 Each clocked output arc of the late library holds one table, the late
 arrival, which is optimistic for hold in the block that receives the output.
