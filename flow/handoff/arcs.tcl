@@ -4,13 +4,13 @@ if { ![info exists ::env(HANDOFF_ARC_LOAD)] } {
   set ::env(HANDOFF_ARC_LOAD) 10
 }
 set started [clock seconds]
+source [file join [file dirname [info script]] wrapper.tcl]
 
 # MODEL SIDE
 # The late library is read for max paths and the early one for min paths, and the model is placed
 # alone in a wrapper with the section's own ports. Given the late library as the early one, the
 # model side reads that library alone for both, as a chip would read a model without early arcs.
 if { $side eq "model" } {
-  source [file join [file dirname [info script]] wrapper.tcl]
   set model $::env(HANDOFF_MODEL)
   set early_model $::env(HANDOFF_EARLY_MODEL)
   if { $early_model eq $model } {
@@ -166,13 +166,7 @@ puts "Arcs $side at $corner: [dict size $figures] figures for [llength $measured
 # AGREEMENT
 # The flat side prints both sets side by side. A figure on one side only fails the comparison.
 if { $side eq "flat" } {
-  set model_figures {}
-  set stream [open $::env(HANDOFF_ARCS_MODEL)]
-  while { [gets $stream line] >= 0 } {
-    set fields [split $line \t]
-    dict set model_figures [lrange $fields 0 2] [lindex $fields 3]
-  }
-  close $stream
+  set model_figures [handoff_read_figures $::env(HANDOFF_ARCS_MODEL)]
   set lonely 0
   set classes {}
   puts [format "%-20s %-9s %-10s %9s %9s %9s" port clock arc "model ps" "flat ps" "diff ps"]

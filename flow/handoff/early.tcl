@@ -246,13 +246,7 @@ if { $step eq "write" } {
 # load measured. The late arrival must equal the measured one within 0.5 ps where the late library is
 # set here, and the late library's own arrival where it is passed on as written.
 if { $step eq "check" } {
-  set model_late {}
-  set stream [open $::env(HANDOFF_EARLY_OUT)]
-  while { [gets $stream line] >= 0 } {
-    set fields [split $line \t]
-    dict set model_late [lrange $fields 0 2] [lindex $fields 3]
-  }
-  close $stream
+  set model_late [handoff_read_figures $::env(HANDOFF_EARLY_OUT)]
   set late_bound [expr { $anchored_model ne "" ? 0.5 : 0.01 }]
   set early_worst 0.0
   set late_worst 0.0

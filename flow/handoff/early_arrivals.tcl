@@ -3,13 +3,7 @@ set started [clock seconds]
 source [file join [file dirname [info script]] wrapper.tcl]
 
 # ONE CORNER
-if { [llength $::env(HANDOFF_LIBS)] == 0 } {
-  puts "FAIL  no standard cell libraries for $corner"
-  exit 1
-}
-foreach library $::env(HANDOFF_LIBS) {
-  read_liberty $library
-}
+handoff_corner_libraries $corner
 
 # The tile's early view serves the min paths through the tiles, its late view the max paths.
 read_liberty -max $::env(HANDOFF_TILE_LIB)

@@ -3,13 +3,7 @@ set started [clock seconds]
 source [file join [file dirname [info script]] wrapper.tcl]
 
 # ONE CORNER
-if { [llength $::env(HANDOFF_LIBS)] == 0 } {
-  puts "FAIL  no standard cell libraries for $corner"
-  exit 1
-}
-foreach library $::env(HANDOFF_LIBS) {
-  read_liberty $library
-}
+handoff_corner_libraries $corner
 read_db $::env(HANDOFF_TILE_DB)
 read_spef $::env(HANDOFF_TILE_SPEF)
 

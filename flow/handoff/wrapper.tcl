@@ -1,3 +1,27 @@
+# Only the corner's own standard cell libraries are loaded. With several, every view would get the
+# slow clock-to-output.
+proc handoff_corner_libraries { corner } {
+  if { [llength $::env(HANDOFF_LIBS)] == 0 } {
+    puts "FAIL  no standard cell libraries for $corner"
+    exit 1
+  }
+  foreach library $::env(HANDOFF_LIBS) {
+    read_liberty $library
+  }
+}
+
+# A table of figures, one a line: three key fields, then the value.
+proc handoff_read_figures { file } {
+  set figures {}
+  set stream [open $file]
+  while { [gets $stream line] >= 0 } {
+    set fields [split $line \t]
+    dict set figures [lrange $fields 0 2] [lindex $fields 3]
+  }
+  close $stream
+  return $figures
+}
+
 # A block's ports are taken from its netlist, and a wrapper module with the same ports holds the
 # model's cell alone, because a Liberty cell cannot be linked as the top.
 proc handoff_wrapper { netlist module wrapper } {
