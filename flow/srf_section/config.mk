@@ -142,6 +142,16 @@ export HOLD_SLACK_MARGIN = 0
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SECTION_HOOKS)/global_route.tcl
 
+# DETAILED ROUTE ECO
+# In run E4 the router left one signal net of the west strip jogging past the end of a west strip
+# clock wire on M4, 0.117 um from it, which the router's own checks took for clean and sign-off's
+# routing check reported as three end-of-line keep-out markers at x = 15.415 um, y = 51.744 to 51.768
+# um (clk_west_quarter_2_net against u_edge_west/_0586_). The layout repeats exactly at the same
+# thread count, so that net is routed again with M4 blocked between the clock wire's end and its own
+# old jog.
+export POST_DETAIL_ROUTE_TCL = $(SECTION_HOOKS)/route_eco.tcl
+export SECTION_ROUTE_ECO = u_edge_west/_0586_ M4 15.39 51.68 15.55 51.79
+
 # FINISH
 # The flow's IR analysis knows only one supply and feeds it from every top strap. Sign-off measures
 # the drop on each rail from the bumps' feed points instead.
