@@ -274,7 +274,7 @@ the records cannot support.
        4 ps guard band (the plan, Timing budgets). The relay copies, which
        lose 9.8 ps on their long wires, are a class of their own.
      - ``make hold-classes`` on E3 (run M1); the top's sign-off hold and
-       flat hold at FF in both modes on runs S13 and E4
+       flat hold at FF in both modes on runs S13, E4 and E5
    * - W2
      - The figures behind "the views agree" were the section model's, at
        ports whose paths stay in the top, and late delays only. The top's
@@ -286,7 +286,7 @@ the records cannot support.
        the worst flat path through it, per class and per end for the strip
        crossings.
      - run M1 (request view error +2.6 ps with the new views, -1.6 ps with
-       E3's); the same measurement on S13
+       E3's); the same measurement on S13 and E4
    * - W3
      - Each clocked output arc holds one table, the late arrival, so the
        model's early delays stood 37 to 122 ps above flat timing at SS,
@@ -299,7 +299,8 @@ the records cannot support.
        input checks are tables on the input transition. The comparison
        covers every arc class, late and early, at SS, TT and FF, with one
        port of each request kind on tiles 0, 3 and 7.
-     - ``make handoff-test``, which fails on E3's views; the release build
+     - ``make handoff-test``, which fails on E3's views; run E5 (open: the
+       tap input hold class misses by 0.9 ps at SS on one port)
    * - W4
      - A 9.5 ps target at every boundary has no lever between tiles while
        the tile is frozen (tiles 0 and 1 already sat at 9.5 ps at SS and
@@ -311,12 +312,20 @@ the records cannot support.
        strip's SS and FF spreads, chosen on a build with the other changes
        (S13), and the record gives each boundary's headroom against the
        recorded movement.
-     - boundary skew at SS and FF on runs S13 and E4
+     - boundary skew at SS and FF on runs S13, E4 and E5 (open: the west
+       strip reads 15.9 ps at SS in E4 and E5)
    * - W5
      - Tracing the tap outputs' 30 ps loss from T4's tile had the wrong
        baseline: E3 was measured against S8, which was built on T6's tile,
        and no record kept T4's tap output paths.
      - medium
      - Traced between S8 (T6's tile, whose databases were still kept) and
-       E3 (T9b's tile) from the slack tables and flat path reports.
-     - the release record
+       E3 (T9b's tile) from the slack tables and flat path reports. The loss
+       comes from legalization moving one output inverter and buffer of
+       hop 3 after T9b's extra hold buffers.
+     - the release record (runs E4 and E5)
+
+At release 1.2, W1, W2 and W5 are closed. W3 is open on one port: the tap
+input hold checks of ``tap_wr_data[0]`` read 3.4 ps below flat timing at SS,
+because the tile view lumps that pin's long internal net into one pin
+capacitance. W4 is open: the west strip's trim overshot in E4 and E5.

@@ -57,9 +57,9 @@ edge in the west column). Under the mirror a site at x moves to
      - ``VDD_SW``
      - ``VSS``
 
-Measured at the sustained workload's power in run E3 (section 177.9 mW at
+Measured at the sustained workload's power in run E5 (section 177.9 mW at
 TT, of which 8 x 20.75 mW in the tiles), the static drop from the bumps is
-1.69% on ``VDD_SW``, 1.79% on ``VSS`` and 0.66% on ``VDD_AON``, against the
+1.70% on ``VDD_SW``, 1.79% on ``VSS`` and 0.65% on ``VDD_AON``, against the
 top's share of 1.9%; the tile adds at most 0.383%.
 
 Clocks
@@ -76,7 +76,7 @@ Clocks
 
 Insertion delay from each clock port to the register nearest the mean
 arrival at the section's own registers, as the hand-off SDC states it for the
-routed section of run E3 (each corner in its own session, with the hand-off
+routed section of run E5 (each corner in its own session, with the hand-off
 SPEF). The tiles' registers are not in that mean, since the top's timing
 reads them through their views; in flat timing of the same layout they
 arrive within a few ps of it.
@@ -89,13 +89,13 @@ arrive within a few ps of it.
      - TT
      - FF
    * - ``clk``
-     - 642.0 ps
-     - 476.3 ps
-     - 380.2 ps
+     - 640.6 ps
+     - 474.8 ps
+     - 378.8 ps
    * - ``ring_clk``
-     - 117.9 ps
-     - 84.6 ps
-     - 66.1 ps
+     - 118.3 ps
+     - 85.0 ps
+     - 66.4 ps
 
 Port budgets count from that reference: 350 ps of the cycle for stream inputs
 and outputs, 450 ps for the north request inputs, and 4 ns for the ring,
@@ -143,7 +143,7 @@ Test
   from ``scan_in_aon`` to ``scan_out_aon`` on ``ring_clk``. Each main chain
   passes through two segments of every tile in order from west to east and
   back, and inverts an even number of times; the always-on chain inverts an
-  odd number of times. The scan shift simulation of run E3 shifted every
+  odd number of times. The scan shift simulation of run E5 shifted every
   chain intact, the always-on chain also with ``PD_SW`` unknown.
 - ``scan_en`` is shared by all chains. It is buffered in ``PD_AON`` for the
   always-on chain, and for the main chains it passes through the eight tiles
@@ -426,10 +426,9 @@ is more than 2.5 ps optimistic:
      - above flat
      - -5.0 to +2.5
 
-The figures below come from run E3's section and tile databases with the
-tile's views written with input checks as tables on the input transition
-(model less flat, in ps, smallest and largest of each class). Checks and
-delays at ports whose paths stay in the top agree exactly.
+The figures below come from run E5's section and tile databases (model less
+flat, in ps, smallest and largest of each class). Checks and delays at ports
+whose paths stay in the top agree within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -445,31 +444,31 @@ delays at ports whose paths stay in the top agree exactly.
    * - stream, ring and regulator outputs (late, early)
      - 0.0
      - 0.0
-     - 0.0
+     - 0.0 to +0.1
    * - tap inputs, setup
      - -2.0 to +1.4
-     - -1.6 to +2.0
+     - -1.6 to +1.9
      - -1.4 to +1.8
    * - tap inputs, hold
-     - -3.4 to +1.0
-     - -3.1 to +1.0
-     - -2.5 to +1.0
+     - -3.4 to +0.8
+     - -3.0 to +0.9
+     - -2.5 to +0.9
    * - tap outputs, late delay
-     - +0.5 to +1.2
+     - +0.5 to +1.1
      - +0.8 to +1.0
-     - +0.9 to +1.0
+     - +0.9
    * - tap outputs, early delay
-     - +1.7 to +2.3
-     - +1.4 to +1.5
+     - +1.8 to +2.2
+     - +1.4 to +1.6
      - +1.2 to +1.4
 
 The tap input hold class misses its bound at SS and TT on one port,
-``tap_wr_data[0]`` of tile 0, where the model reads 3.4 ps (SS) and 3.1 ps
+``tap_wr_data[0]`` of tile 0, where the model reads 3.4 ps (SS) and 3.0 ps
 (TT) below flat timing, which is optimistic. No other request port reads
-below -0.8 ps. The difference lies inside the tile. At SS the port buffer
-drives the pin with 59 ps of slew, and the view's hold table gives 78.8 ps
-there, while flat timing gives 82.3 ps for the same share (the tile's capture
-latency less its data delay, plus the register's hold). The cause inside the
-view has not been isolated. Until the tile's views agree there, the chip's
-hold timing of ``tap_wr_data[0]`` should keep 3.5 ps of margin or take the
-netlist and SPEF.
+below -0.8 ps. Inside the tile that pin's net runs through 0.83 kOhm of wire
+to its first hold buffer and carries 8.8 fF, which the view gives as one pin
+capacitance. Driving that lumped load, the top's port buffer reads 45.4 ps
+at SS on E3's layout, against 41.8 ps in flat timing, where the wire's
+resistance shields part of the load. Until the tile's views give such pins a smaller load for
+min paths, the chip's hold timing of ``tap_wr_data[0]`` should keep 3.5 ps
+of margin or take the netlist and SPEF.

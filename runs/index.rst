@@ -361,3 +361,58 @@ record says so.
      - 1,897 (top, tiles excluded), 4,116 (tile)
      - 19c4663
      - :doc:`e3_release`
+   * - H2
+     - tile
+     - views with input checks on the transition axis, against flat timing on E3's layout
+     -
+     -
+     - checks within 3.4 ps of flat timing
+     -
+     -
+     -
+     - ab5d0dd
+     - :doc:`h2_tile_views`
+   * - M1
+     - top
+     - hold by class of path on E3's layout, E3's and the new tile views
+     -
+     -
+     - +1.8 (sign-off), +2.5 (flat)
+     -
+     -
+     -
+     - c8e99f3
+     - :doc:`m1_hold_classes`
+   * - S13
+     - top
+     - GDS on the new tile views with the hold margins by class, flat timing, skew
+     - +65.6 (flow), +35.9 (flat)
+     - 0
+     - +6.7 (views), +4.6 (flat)
+     - 0
+     -
+     - 1,870, tiles excluded
+     - 830c74f
+     - :doc:`s13_section_margins`
+   * - E4
+     - both
+     - ``make signoff`` from a clean checkout; the top failed routing and the west strip's skew
+     - +32.3 (top), +46.1 (tile), sign-off
+     - 0
+     - +1.9 (top), +15.3 (tile)
+     - 0
+     - 3 markers
+     - 1,869 (top, tiles excluded), 4,116 (tile)
+     - e183253
+     - :doc:`e5_release`
+   * - E5
+     - both
+     - ``make signoff`` from a clean checkout with the route ECO (release 1.2), release runs, hand-off
+     - +32.3 (top), +46.1 (tile), sign-off
+     - 0
+     - +1.9 (top), +15.3 (tile)
+     - 0
+     - 0
+     - 1,869 (top, tiles excluded), 4,116 (tile)
+     - 1bc1eb9
+     - :doc:`e5_release`

@@ -11,71 +11,82 @@ stage, the power-up sequencer and the output clamps.
 
 ![Routed section](runs/srf_section_routed.png)
 
-The routed section (run E3), with the supply straps above M4 hidden: the
+The routed section (run E5), with the supply straps above M4 hidden: the
 `PD_AON` strip and the west strip on the left, the eight tiles, the east
 strip on the right and the north strip along the top.
 
+## Release 1.2
+
+Release 1.2 is built by run E5: `make signoff SIGNOFF_CORES=8
+SIGNOFF_RECORD=--record` once, from a clean clone of commit 1bc1eb9 with an
+empty build folder (record runs/e5_release.rst). The commits after 1bc1eb9
+change only documents and records, so the flow inputs
+of this commit are those of E5. Both levels give SIGNOFF PASS in E5 and
+with the release bars, but two project checks miss, both listed in
+`signoff/pending`: boundary skew at the west strip (15.9 ps at SS against
+10 ps) and one arc class of `make handoff-test` (a tap input's hold check
+3.4 ps optimistic at SS against 2.5 ps). Release 1.2 is therefore not
+signed off. Release 1.1 stays the signed-off release.
+
+| change since 1.1 | commit | effect |
+|---|---|---|
+| the tile views' input checks are tables on the input transition, and each corner's view takes its own clock slew | ab5d0dd | the request checks within 3.4 ps of flat timing (were up to 22 ps optimistic at SS); the views stage takes about 21 minutes |
+| the hand-off adds an early library for each corner, read with `-min`, and early views of the tile; the output tables are set on measured arrivals | bc1d6f1 | early delays within 2.3 ps of flat timing (were 37 to 122 ps above); `pwr_sw_enable` within 0.2 ps (was 4 to 8 ps optimistic) |
+| `make handoff-test` holds 12 arc classes at SS, TT and FF within 5 ps of flat timing and 2.5 ps on the optimistic side | bc1d6f1 | fails on E3's views; on E5 one class misses at SS and TT (see below) |
+| the top repairs hold against a margin for each class of path, derived in the plan from `make hold-classes` | 830c74f, c8e99f3 | top hold buffers 2,167 (E3 2,268), none left ahead of the request port buffers (E3 138) |
+| the end strips' trims: west chain's last buffer at 0.40 of its route, east chain ending in a BUFx3 at 0.92 | e183253 | east strip within 6.9 ps; the west strip overshot to 15.9 ps at SS |
+| a scripted ECO routes again the one net that E4 left on an end-of-line keep-out | 1bc1eb9 | the top's routing check passes |
+| the top's synthesis reads only its own RTL and the tile's port list | 5de06e6, 917c9eb | a change inside the tile no longer reruns the top's synthesis |
+
 ## Release 1.1
 
-Release 1.1 is built by run E3: `make signoff SIGNOFF_CORES=8
-SIGNOFF_RECORD=--record` once, from a clean clone of commit 19c4663 with an
-empty build folder, which exited 0 (record runs/e3_release.rst). The
-commits after 19c4663 change only documents and records, so the flow
-inputs of this commit are those of E3. Both levels give SIGNOFF PASS in E3 and with the release bars, every
-project check passes, and `signoff/pending` is empty: the design is signed
-off.
-
-| change since 1.0 | commit | effect |
-|---|---|---|
-| the tile's flow repairs the tap data and stream selects with a 16 ps hold margin, derived in the plan | 38a9c0c | flat hold at FF passes; worst request path +3.4 ps (an enable), worst data path +14.4 ps |
-| the fabric reset's release condition is registered from the next state | eb537bf | the leg to `u_relay_east` at SS from +19.6 to +162.8 ps in flat timing |
-| the relay legs are repaired against 60 ps more setup uncertainty in the top's flow | ee0a900 | the legs keep over 60 ps at SS |
-| the end strips' delay chains are held on their route and their trees built by hand | 2abcd0c | every boundary within 10 ps at SS and FF (west strip from 15.8 to 10.0 ps) |
-| the tile views set no port load and read their SPEF after the constraints | 4b8d2d6 | the section model's tap outputs agree with flat timing within 2.3 ps (were 21 to 44 ps pessimistic) |
-| the top's flow keeps no extra hold margin on the requests | 8799e5d | the top keeps 2,268 hold buffers (S8 2,193; 3,608 with the margin in run S11) |
-| PD_AON keeps the frozen outline's width | 19c4663 | the die stays at 826.740 x 86.130 um |
-| stage keys hold the thread count and the tool versions; the tile's synthesis reads only its own RTL | c32bf21 | a top-only RTL change reruns only the top |
-| flat slack tables, their comparison between builds, a path report on the views | f89f39e, 9257721 | |
+Release 1.1 is commit 187e5cb, built by run E3 from the flow inputs of
+commit 19c4663 (record runs/e3_release.rst). It gave SIGNOFF PASS at both
+levels and passed every project check, and it is signed off. Checking out
+187e5cb and running `make signoff` builds it again.
 
 ## Targets and results
 
-Figures come from run E3 (tile and top of release 1.1) unless the last
+Figures come from run E5 (tile and top of release 1.2) unless the last
 column names another run; runs/index.rst lists every run with its record.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | tile: setup +46.1 ps, hold +15.3 ps at FF; top (tile views with OCV): setup +37.7 ps, hold +1.8 ps at FF | E3 |
-| flat timing, both netlists with each tile's SPEF | met at SS and FF in both modes | met in `func` and `shift` at SS and FF; worst hold at FF +2.5 ps, worst setup at SS +35.4 ps | E3 |
-| reset relay leg to `u_relay_east` | at least 60 ps at SS | +164.5 ps on the tile views, +162.8 ps in flat timing | E3 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | tile: setup +46.1 ps, hold +15.3 ps at FF; top (tile views with OCV): setup +32.3 ps, hold +1.9 ps at FF | E5 |
+| flat timing, both netlists with each tile's SPEF | met at SS and FF in both modes | met in `func` and `shift` at SS and FF; worst hold at FF +1.9 ps (a west strip scan input), worst setup at SS +34.7 ps | E5 |
+| reset relay leg to `u_relay_east` | at least 60 ps at SS | +134.4 ps on the tile views, +132.7 ps in flat timing | E5 |
 | bandwidth each way | 512 bits per cycle | 512 and 512 | bench workload |
 | latency, edge to edge | at most 35 cycles, equal for every stream | 34 max, 34 min | bench workload |
-| tile cells | about 26,000 | 32,682 placed and routed | E3 |
-| tile utilization | 50% | 50.0% at the floorplan, 57.9% routed (cells and taps over the core, bound 58%) | E3 |
-| tile outline | 1.2:1, die area 7,450 to 7,530 um2 | 94.824 x 79.380 um die (1.195, 7,527 um2) | E3 |
-| top cells | about 10,000 | 6,935 synthesized, 15,304 placed and routed (port buffers and repair) | E3 |
-| section outline | die area 70,500 to 71,210 um2 | 826.740 x 86.130 um die (71,207 um2) | E3 |
-| channels between tiles | at most 10 um | 4.008 um | E3 |
-| SLVT share | at most 32% of cells | 0% (RVT only) | E3 |
-| hold buffers | under 8% of cell area | section 7.37% (tile 7.10%) | E3 |
-| clock skew | hop registers within 15 ps of the mean | tile hop registers from 6.7 ps below to 7.7 ps above their mean at SS | E3 |
-| clock skew across boundaries | neighbouring hop registers within 10 ps | every boundary at SS and FF; widest pairs: west strip 10.0 ps at SS, tiles 0 and 1 9.5 ps, east strip 7.7 ps | E3 |
-| static IR drop, tile share | 0.5% of each rail | 0.383% | E3 |
-| static IR drop, top share | 1.9% of each rail | VDD_SW 1.69%, VSS 1.79%, VDD_AON 0.66% | E3 |
-| power (workload, TT) | | tile 20.75 mW, section 177.9 mW | E3 |
-| scan chains | every chain shifts intact | 8 chains of 4,968 to 4,971 flops and the 93-flop always-on chain, all intact, the always-on chain also with `PD_SW` unknown | E3 |
-| four-state simulations | no control output unknown after reset; clamped outputs zero, ring intact, restart | reset, power-down, unrequested drop and shared rail pass on the RTL and on the routed netlists, with an access in the first cycle after each reset | E3 |
+| tile cells | about 26,000 | 32,682 placed and routed | E5 |
+| tile utilization | 50% | 50.0% at the floorplan, 57.9% routed (cells and taps over the core, bound 58%) | E5 |
+| tile outline | 1.2:1, die area 7,450 to 7,530 um2 | 94.824 x 79.380 um die (1.195, 7,527 um2) | E5 |
+| top cells | about 10,000 | 6,935 synthesized, 15,186 placed and routed (port buffers and repair) | E5 |
+| section outline | die area 70,500 to 71,210 um2 | 826.740 x 86.130 um die (71,207 um2) | E5 |
+| channels between tiles | at most 10 um | 4.008 um | E5 |
+| SLVT share | at most 32% of cells | 0% (RVT only) | E5 |
+| hold buffers | under 8% of cell area | section 7.35% (tile 7.10%) | E5 |
+| clock skew | hop registers within 15 ps of the mean | tile hop registers from 6.7 ps below to 7.7 ps above their mean at SS | E5 |
+| clock skew across boundaries | neighbouring hop registers within 10 ps | every tile boundary and the east strip at SS and FF (widest pairs: tiles 0 and 1 9.2 ps, east strip 6.9 ps); the west strip misses, -6.2 to +15.9 ps at SS and -7.9 to +10.7 ps at FF (in `signoff/pending`) | E5 |
+| section model against flat timing | every check and late and early delay within 5 ps, at most 2.5 ps optimistic | 11 of 12 arc classes at SS and TT, 12 of 12 at FF; tap input hold down to -3.4 ps at SS on one port (in `signoff/pending`); early delays +1.2 to +2.2 ps | E5 |
+| static IR drop, tile share | 0.5% of each rail | 0.383% | E5 |
+| static IR drop, top share | 1.9% of each rail | VDD_SW 1.70%, VSS 1.79%, VDD_AON 0.65% | E5 |
+| power (workload, TT) | | tile 20.75 mW, section 177.9 mW | E5 |
+| scan chains | every chain shifts intact | 8 chains of 4,968 to 4,971 flops and the 93-flop always-on chain, all intact, the always-on chain also with `PD_SW` unknown | E5 |
+| four-state simulations | no control output unknown after reset; clamped outputs zero, ring intact, restart | reset, power-down, unrequested drop and shared rail pass on the RTL and on the routed netlists, with an access in the first cycle after each reset | E5 |
 
 ## Sign-off status
 
-Both levels give SIGNOFF PASS in run E3, the tile with 26 checks passed and
+Both levels give SIGNOFF PASS in run E5, the tile with 26 checks passed and
 the top with 28 (the lock check does not apply in a clone outside the
 project's folder), and again with the release bars from a checkout of
-19c4663 inside it, the tile with 28 and the top with 30. runs/signoff.csv holds E3's
-figures. Every project check passes in the same run: flat timing in both
-modes at SS and FF, boundary skew at every boundary at SS and FF, scan shift
-through all nine chains, the four-state runs on the routed netlists, and the
-floorplan, chain and target checks. `signoff/pending` is empty, and the
-design is signed off.
+1bc1eb9 inside it, the tile with 28 and the top with 30. runs/signoff.csv holds E5's figures. Of the
+project's checks in the same run, flat timing, scan shift, the four-state
+runs and the floorplan, chain and target checks pass, and boundary skew
+fails at the west strip. `make handoff` on E5 builds every view, and
+`make handoff-test` misses on one arc class. Both misses stand in
+`signoff/pending` with their figures and causes, so the design is not
+signed off at release 1.2. Release 1.1 (commit 187e5cb) was signed off by
+run E3 on the same specification.
 
 ## Release 1.0
 
@@ -109,19 +120,29 @@ Closed:
 - both levels through GDS and a passing whole sign-off run each, with the
   release bars as well, the top's grid with single-net bump pads within the
   top's 1.9% IR share;
-- `make signoff` in one invocation from a clean checkout, exiting 0 (run E3);
+- `make signoff` in one invocation from a clean checkout, exiting 0 (run E3,
+  release 1.1); run E5 (release 1.2) gives SIGNOFF PASS at both levels;
 - stages keyed to the content of their inputs, the thread count and the tool
-  versions, the tile's synthesis reading only its own RTL;
-- hand-off views (`make handoff`), built and read back from run E3;
+  versions, each level's synthesis reading only its own RTL (the top the
+  tile's port list);
+- the top's hold repair margins by class of path, derived in the plan;
+- tile views with input checks on the input transition, and a hand-off model
+  with early arcs;
+- hand-off views (`make handoff`), built and read back from run E5;
 - scan shift simulation, four-state simulations on the routed netlists
   (reset, power-down, unrequested drop and shared rail), flat timing,
   boundary skew, floorplan and chain checks and the targets script.
 
-Open:
-- none of the project's own checks; the weak points are listed in the
-  release record (the west strip's widest pair exactly at the 10 ps limit
-  at SS, and the section model's tap input setup checks up to 21.9 ps
-  optimistic at SS).
+Open (in `signoff/pending`):
+- boundary skew at the west strip, 15.9 ps at SS in E5 against 10 ps, from
+  the end strip trim of e183253 and one slow leaf net of the strip's tree;
+- `make handoff-test`: the section model's hold check of `tap_wr_data[0]`
+  reads 3.4 ps optimistic at SS and 3.0 ps at TT against 2.5 ps, because
+  the tile view lumps that pin's long internal net into its capacitance.
+
+Not yet done: the section model's input checks on the input transition (the
+method check fails with the axis on), and a clean `make signoff` whose every
+project check passes with the route ECO in place.
 
 ## Tools
 
@@ -144,7 +165,8 @@ ASAP7 kit that the flow ships.
 | `make targets-tile`, `make targets-section` | utilization, channels, SLVT and hold buffer share of the routed levels |
 | `make section-check-floorplan`, `make section-check-chains` | the top's floorplan and chain check |
 | `make tile-image`, `make section-image` | layout pictures of the placed levels |
-| `make handoff`, `make handoff-test` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, UPF) in `build/handoff`, each read back, with the model's arcs against flat timing; and the refused truncated LEF |
+| `make handoff`, `make handoff-test` | the hand-off views (GDS, LEF, late and early Liberty at SS, TT and FF, the tile's early views, netlists, SPEF, SDC, UPF) in `build/handoff`, each read back, with the model's arcs against flat timing; and the refused bad views and the bound on every arc class |
+| `make hold-classes`, `make hold-classes-test` | the top's hold at FF by class of path on the views, flat, and in the flow after the tree and at global route, with each class's view error, landing loss and margin; and the refused short flat table |
 | `make ir-path` | the static drop of the worst west strip pin and of tile 0, shared out along its path, from the top's sign-off run |
 | `make flat-timing-report FLAT_REPORT=PIN` | the worst flat path to one endpoint with both clock paths |
 | `make flat-slacks`, `make flat-slack-compare FLAT_SLACK_BASE=TSV` | the worst path to every endpoint reached from outside its tile (setup at SS, hold at FF), and the setup falls of more than 20 ps against another build's table |
