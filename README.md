@@ -31,9 +31,9 @@ signed off. Release 1.1 stays the signed-off release.
 | change since 1.1 | commit | effect |
 |---|---|---|
 | the tile views' input checks are tables on the input transition, and each corner's view takes its own clock slew | ab5d0dd | the request checks within 3.4 ps of flat timing (were up to 22 ps optimistic at SS); the views stage takes about 21 minutes |
-| the hand-off adds an early library for each corner, read with `-min`, and early views of the tile; the output tables are set on measured arrivals | bc1d6f1 | early delays within 2.3 ps of flat timing (were 37 to 122 ps above); `pwr_sw_enable` within 0.2 ps (was 4 to 8 ps optimistic) |
+| the hand-off adds an early library for each corner, read with `-min`, and early views of the tile; the output tables are set on measured arrivals | bc1d6f1 | early delays within 2.2 ps of flat timing (were 37 to 122 ps above); `pwr_sw_enable` within 0.2 ps (was 4 to 8 ps optimistic) |
 | `make handoff-test` holds 12 arc classes at SS, TT and FF within 5 ps of flat timing and 2.5 ps on the optimistic side | bc1d6f1 | fails on E3's views; on E5 one class misses at SS and TT (see below) |
-| the top repairs hold against a margin for each class of path, derived in the plan from `make hold-classes` | 830c74f, c8e99f3 | top hold buffers 2,167 (E3 2,268), none left ahead of the request port buffers (E3 138) |
+| the top repairs hold against a margin for each class of path, derived in the plan from `make hold-classes` | 830c74f, c8e99f3 | top hold buffers 2,167 (E3 2,268), 1 left ahead of the request port buffers (E3 138) |
 | the end strips' trims: west chain's last buffer at 0.40 of its route, east chain ending in a BUFx3 at 0.92 | e183253 | east strip within 6.9 ps; the west strip overshot to 15.9 ps at SS |
 | a scripted ECO routes again the one net that E4 left on an end-of-line keep-out | 1bc1eb9 | the top's routing check passes |
 | the top's synthesis reads only its own RTL and the tile's port list | 5de06e6, 917c9eb | a change inside the tile no longer reruns the top's synthesis |
