@@ -55,7 +55,7 @@ Two things failed.
 E5
 --
 
-E5 took 166.2 minutes (``real 166m10.064s``) and exited 2, on the boundary skew check alone. The tile again equals E3's, and the
+E5 took 166.2 minutes (``real 166m10.064s``) and exited 2, on the boundary skew check alone. The tile's routed and final databases again equal E3's, and the
 top's databases equal E4's up to global route. The ECO's second detailed
 route started from one marker and ended at 0 in two iterations; the flow's
 final report is E4's to the tenth of a ps.
