@@ -329,3 +329,74 @@ At release 1.2, W1, W2 and W5 are closed. W3 is open on one port: the tap
 input hold checks of ``tap_wr_data[0]`` read 3.4 ps below flat timing at SS,
 because the tile view lumps that pin's long internal net into one pin
 capacitance. W4 is open: the west strip's trim overshot in E4 and E5.
+
+Release 1.3 review
+------------------
+
+The plan for release 1.3 (the west strip's skew closed on the routed
+layout, shielded tile pins in the hand-off model, and a route stage without
+a hand-copied net) was read against release 1.2's flow, hand-off scripts and
+records before the work, looking for a step that spoils another's input or a
+bar that stops the build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - A clock trim stage that fails when an end strip misses an 8 ps aim
+       would stop the top's route at any result between 8 and 10 ps, E3's
+       signed-off 10.0 ps included. With no final database every later
+       check fails, and a miss could no longer go to the pending list.
+     - high
+     - The trim stage aims at 8 ps, logs what it read and changed, and
+       fails only when it cannot read its inputs or leaves a net unrouted.
+       The 10 ps bar is judged by ``make boundary-skew`` on the final
+       database.
+     - the trim stage's log and boundary skew at SS and FF in runs S14 and
+       E6
+   * - X2
+     - The trim with its reroute, the hold repair and the end-of-line repair
+       each change the routed west strip, in no stated order. A reroute
+       after the end-of-line fix can leave a new marker beside a strip clock
+       wire, and a change after the last skew reading leaves a layout that
+       was never measured.
+     - high
+     - One stage (``flow/srf_section/strip_trim.tcl``) in a fixed order:
+       read the skew, size and place the chain's last buffer, repair the
+       hold that the change calls for, one incremental detailed route of
+       every touched net, read the skew again. Both readings time only the
+       crossings of tiles 0 and 7, and the stage logs its run time.
+     - the trim stage's log in runs S14 and E6; the top's routing check in
+       E6
+   * - X3
+     - The section model's hold checks were measured in a session that read
+       only the tile's late view, and the early section library copied its
+       checks from the late one. An effective capacitance in the early tile
+       views would only have changed the early output arrivals.
+     - high
+     - The model's hold checks are measured with the tile's early view read
+       with ``-min`` beside the late one, and written into the early section
+       library, which ``make handoff-test`` reads for min paths.
+     - ``make handoff-test`` at SS, TT and FF, failing on E5's views
+   * - X4
+     - The early tile views are built by ``make handoff`` from the top's own
+       final netlist, which ``make signoff`` does not build. A top repair
+       that read them would stop a release run in an empty build folder.
+     - high
+     - The top's hold repair and sign-off keep reading the tile's late
+       views in this release, so no stage reads the hand-off's early views.
+     - ``make -n signoff`` in an empty build folder; run E6
+   * - X5
+     - A buffer at a tile pin by rebuilding the tile would rerun its tree
+       and hold repair, with routed utilization at 57.9% against 58% and
+       tiles 0 and 1 at 9.2 ps against 10 ps.
+     - high
+     - The tile stays frozen. The shielded pins are handled in the tile's
+       early views of the hand-off, and no pin buffer goes in.
+     - the tile's stage keys and databases in run E6 against E5

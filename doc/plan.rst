@@ -170,12 +170,31 @@ carry the 5% OCV in their input checks. In the top, each end strip's chain
 is placed along its route from the leaf to its strip tree's root and held
 there. Left to the tree builder, the west chain ended in one 90 um run with
 11.8 ps of wire delay, the same at SS and FF, and the west strip came 6.4 ps
-after tile 0 at SS and 6.6 ps at FF in run S8. The strip trees are built like the tile's: leaves of
-about 30 registers, nine to a quarter buffer, two quarters to a half, split
-along the strip. The west chain is one BUFx5 halfway along its route, the
-east chain two buffers ending in a BUFx2 at the root, and the north
-registers' chain nine buffers. Run S11b put every register pair within 9.3 ps
-at both end strips and every tile boundary within 9.0 ps.
+after tile 0 at SS and 6.6 ps at FF in run S8.
+
+The strip trees are built like the tile's: leaves of about 30 registers, nine
+to a quarter buffer, two quarters to a half. Each split cuts its group across
+the longer side of its bounding box, so that the leaves stay compact where
+the west strip widens beside the fabric reset. A leaf whose registers spread
+over more than one and a half times the strip's median box is driven as two
+halves by buffers of half the drive. In runs E4 and E5 a leaf cut by height
+alone spanned 21 um there, and its M2 and M3 wiring took 14.5 ps to its last
+register. The chains, roots, halves and quarters of the strip trees take the
+trunk's double spacing.
+
+The west chain is one BUFx5, the east chain two buffers ending in a BUFx3,
+and the north registers' chain nine buffers. Clock estimates after the tree
+placed the end strips' chains wrongly twice (the west strip at 15.8 ps in E1
+and 15.9 ps in E5), so the end strips are trimmed on the routed layout by a
+stage of their own between detailed routing and fill. It reads each end
+strip's boundary skew in flat timing from the flow's extraction, sizes and
+moves the chain's last buffer to the cell and place (tenths of the way from
+the buffer before it to the strip's root) whose widest pair over SS and FF
+comes out narrowest, repairs any hold that the change takes below the flow's
+margin, routes the touched nets again and reads the skew again. It aims at
+8 ps, 2 ps inside the limit for the movement between the flow's extraction
+and sign-off's. A new place is judged by its shift in placement estimates
+added to the flat reading of its cell.
 
 Port delays count from the mean arrival of the clock at the section's own
 registers. The slices above and the neighbouring sections must be clocked

@@ -11,7 +11,7 @@ SECTION_ORFS = $(MAKE) --no-print-directory -j 1 -C $(SECTION_BUILD) -f $(FLOW_H
 	DESIGN_CONFIG=$(SECTION_CONFIG) WORK_HOME=$(SECTION_BUILD) NUM_CORES=$(SECTION_CORES) $(SECTION_TILE_SETTINGS)
 
 .PHONY: section-abstract section-synth section-floorplan section-place section-cts section-grt section-route \
-	section-final section-signoff section-sources section-sources-check section-sources-test section-image \
+	section-final section-signoff section-sources section-sources-check section-sources-test section-trim-test section-image \
 	section-stamp section-clean
 
 # TILE VIEWS
@@ -46,7 +46,7 @@ SECTION_TILE_SDC = $(abspath sdc/srf_tile_func.sdc)
 # lists from synthesis on, ADDITIONAL_GDS at the final stage), so a tile run that leaves its views as
 # they were reruns nothing here.
 SECTION_STAGES = $(SECTION_BUILD)/stages
-SECTION_FLOW_STAGES = synth floorplan place cts grt route final
+SECTION_FLOW_STAGES = synth floorplan place cts grt route trim final
 SECTION_STAGE_ORDER = $(if $(SECTION_TILE_RELEASED),,abstract) insertion $(SECTION_FLOW_STAGES)
 
 SECTION_SETTINGS_synth = DESIGN_NAME DESIGN_NICKNAME PLATFORM PROJECT_ROOT SECTION_HOOKS SECTION_BUILD SECTION_RTL \
@@ -62,10 +62,12 @@ SECTION_SETTINGS_floorplan = SECTION_SCAN_CHAINS SECTION_MARGIN SECTION_CHANNEL 
 SECTION_SETTINGS_place = DONT_BUFFER_PORTS GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PRE_GLOBAL_PLACE_TCL \
 	POST_GLOBAL_PLACE_TCL PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL
 SECTION_SETTINGS_cts = SECTION_CLOCK_BUFFER SECTION_CLOCK_TRUNK_BUFFERS SECTION_CLOCK_WEST_DELAY \
-	SECTION_CLOCK_EAST_DELAY SECTION_CLOCK_WEST_LAST SECTION_CLOCK_EAST_LAST SECTION_CLOCK_WEST_SHARE SECTION_CLOCK_EAST_SHARE SECTION_CLOCK_NORTH_DELAY SECTION_RING_CLOCK_LEAVES SECTION_CTS_ARGS PRE_CTS_TCL \
+	SECTION_CLOCK_EAST_DELAY SECTION_CLOCK_WEST_LAST SECTION_CLOCK_EAST_LAST SECTION_CLOCK_WEST_SHARE SECTION_CLOCK_EAST_SHARE SECTION_CLOCK_NORTH_DELAY SECTION_CLOCK_HALF_LEAF SECTION_RING_CLOCK_LEAVES SECTION_CTS_ARGS PRE_CTS_TCL \
 	SKIP_CTS_REPAIR_TIMING POST_CTS_TCL SECTION_SDC SECTION_TILE_INSERTION
 SECTION_SETTINGS_grt = SKIP_INCREMENTAL_REPAIR POST_GLOBAL_ROUTE_TCL
-SECTION_SETTINGS_route = POST_DETAIL_ROUTE_TCL SECTION_ROUTE_ECO
+SECTION_SETTINGS_route =
+SECTION_SETTINGS_trim = SECTION_CLOCK_WEST_DELAY SECTION_CLOCK_EAST_DELAY SECTION_TRIM_CELLS SECTION_TRIM_AIM \
+	SECTION_TRIM_HOLD_CELL
 SECTION_SETTINGS_final = TILE_GDS ADDITIONAL_GDS GDS_ALLOW_EMPTY PWR_NETS_VOLTAGES GND_NETS_VOLTAGES \
 	PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
 SECTION_SETTINGS_insertion = CORNERS SLOW_LIB_FILES FAST_LIB_FILES
@@ -76,6 +78,9 @@ SECTION_SETTINGS = $(foreach stage,$(SECTION_STAGE_ORDER),$(SECTION_SETTINGS_$(s
 SECTION_FILES_abstract = flow/srf_section/tile_abstract.tcl $(SECTION_TILE_DB)
 SECTION_FILES_insertion = flow/srf_section/tile_insertion.tcl $(SECTION_TILE_DB) $(SECTION_TILE_DB:.odb=.spef)
 SECTION_FILES_place = $(dir $(SECTION_TILE_LEF))srf_tile_chains.tsv
+SECTION_FILES_trim = flow/srf_section/strip_trim.tcl flow/srf_section/trim_extract.tcl scripts/flat_timing.tcl \
+	sdc/srf_section_func.sdc signoff/srf_section.toml \
+	$(SECTION_TILE_RESULTS)/6_final.v $(SECTION_TILE_RESULTS)/6_final.spef
 
 # What make passes to ORFS for each stage.
 SECTION_SET_insertion = $(SECTION_TILE_SETTINGS) TILE_SDC=$(SECTION_TILE_SDC) TILE_CLOCK_SLEW=$(SECTION_TILE_CLOCK_SLEW)
@@ -85,6 +90,7 @@ SECTION_SET_place = $(SECTION_TILE_SETTINGS)
 SECTION_SET_cts = $(SECTION_TILE_SETTINGS) SECTION_TILE_INSERTION=$(SECTION_TILE_INSERTION)
 SECTION_SET_grt = $(SECTION_SET_cts)
 SECTION_SET_route = $(SECTION_SET_cts)
+SECTION_SET_trim = $(SECTION_SET_cts)
 SECTION_SET_final = $(SECTION_SET_cts)
 
 SECTION_OUTPUTS_abstract = $(SECTION_ABSTRACT)
@@ -94,7 +100,8 @@ SECTION_OUTPUTS_floorplan = $(SECTION_RESULTS)/2_floorplan.odb $(SECTION_RESULTS
 SECTION_OUTPUTS_place = $(SECTION_RESULTS)/3_place.odb $(SECTION_RESULTS)/3_place.sdc
 SECTION_OUTPUTS_cts = $(SECTION_RESULTS)/4_cts.odb $(SECTION_RESULTS)/4_cts.sdc
 SECTION_OUTPUTS_grt = $(SECTION_RESULTS)/5_1_grt.odb $(SECTION_RESULTS)/5_1_grt.sdc
-SECTION_OUTPUTS_route = $(SECTION_RESULTS)/5_route.odb $(SECTION_RESULTS)/5_route.sdc
+SECTION_OUTPUTS_route = $(SECTION_RESULTS)/5_2_route.odb
+SECTION_OUTPUTS_trim = $(SECTION_RESULTS)/5_route.odb $(SECTION_RESULTS)/5_route.sdc
 SECTION_OUTPUTS_final = $(addprefix $(SECTION_RESULTS)/6_final,.odb .v .spef .gds)
 
 # The abstract is written outside ORFS and reads nothing of config.mk. Its script's TILE_LEF is the
@@ -111,7 +118,8 @@ $(call stage_follows,$(SECTION_STAGES),place,floorplan)
 $(call stage_follows,$(SECTION_STAGES),cts,place)
 $(call stage_follows,$(SECTION_STAGES),grt,cts)
 $(call stage_follows,$(SECTION_STAGES),route,grt)
-$(call stage_follows,$(SECTION_STAGES),final,route)
+$(call stage_follows,$(SECTION_STAGES),trim,route)
+$(call stage_follows,$(SECTION_STAGES),final,trim)
 
 # With no tile database yet, the tile's floorplan is built first. Synthesis and the clock tree read
 # the abstract and the insertion delay once these are current.
@@ -168,7 +176,20 @@ SECTION_RUN_floorplan = $(SECTION_ORFS) do-floorplan
 SECTION_RUN_place = $(SECTION_ORFS) do-place
 SECTION_RUN_cts = $(SECTION_ORFS) do-cts $(SECTION_WITH_INSERTION)
 SECTION_RUN_grt = $(SECTION_ORFS) do-grt $(SECTION_WITH_INSERTION)
-SECTION_RUN_route = $(SECTION_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(SECTION_WITH_INSERTION)
+SECTION_RUN_route = $(SECTION_ORFS) do-5_2_route $(SECTION_WITH_INSERTION)
+
+# The end strips' clock trim on the routed database, then fill. ORFS's run target does not pass on the
+# script's exit status, so its database is removed first and looked for afterwards.
+SECTION_TRIM_DIR = $(SECTION_BUILD)/trim
+define SECTION_RUN_trim
+rm -f $(SECTION_RESULTS)/5_3_fillcell.odb $(SECTION_RESULTS)/5_route.odb
+$(SECTION_ORFS) run RUN_SCRIPT=$(abspath flow/srf_section/strip_trim.tcl) RUN_LOG_NAME_STEM=5_2_trim \
+	$(SECTION_WITH_INSERTION) SECTION_TRIM_DIR=$(SECTION_TRIM_DIR) SECTION_TRIM_LIMIT=$(BOUNDARY_SKEW_LIMIT) \
+	TRIM_FLAT_SCRIPT=$(abspath scripts/flat_timing.tcl) TRIM_SDC=$(abspath sdc/srf_section_func.sdc) \
+	TRIM_TILE_NETLIST=$(SECTION_TILE_RESULTS)/6_final.v TRIM_TILE_SPEF=$(SECTION_TILE_RESULTS)/6_final.spef > /dev/null
+test -s $(SECTION_RESULTS)/5_3_fillcell.odb
+$(SECTION_ORFS) do-5_route do-5_route.sdc
+endef
 
 # Fill, extraction, the final report and the GDS.
 define SECTION_RUN_final
@@ -216,6 +237,16 @@ section-sources:
 
 section-sources-check:
 	$(PYTHON_EXE) scripts/power_sources.py --listing $(SECTION_SOURCES) --config signoff/srf_section.toml
+
+# The trim must refuse a missing routing report, a line that it cannot read and a count that does not
+# match the report's.
+section-trim-test:
+	rm -rf $(SECTION_BUILD)/trim_test
+	mkdir -p $(SECTION_BUILD)/trim_test
+	ROUTING_REPORT_TEST=$(SECTION_BUILD)/trim_test openroad -no_init -no_splash -exit tests/cases/routing_report.tcl \
+		> $(SECTION_BUILD)/trim_test/routing_report.log 2>&1 || { cat $(SECTION_BUILD)/trim_test/routing_report.log; exit 1; }
+	grep -c "^PASS" $(SECTION_BUILD)/trim_test/routing_report.log | grep -qx 5
+	cat $(SECTION_BUILD)/trim_test/routing_report.log
 
 section-sources-test:
 	mkdir -p $(SECTION_BUILD)/sources_test

@@ -21,6 +21,7 @@ steps=(
   section-check-floorplan-test
   section-check-chains
   section-check-chains-test
+  section-trim-test
 )
 
 passed=0

@@ -275,10 +275,22 @@ proc record { group side end } {
   }
 }
 
+# FLAT_SKEW_TILES limits a skew reading to the crossings of the tiles that it names.
+set searched $tiles
+if { $check eq "skew" && [info exists ::env(FLAT_SKEW_TILES)] && $::env(FLAT_SKEW_TILES) ne "" } {
+  set searched $::env(FLAT_SKEW_TILES)
+  foreach tile $searched {
+    if { $tile ni $tiles } {
+      puts "FAIL  input: FLAT_SKEW_TILES names $tile, which is no tile"
+      exit 1
+    }
+  }
+}
+
 set endpoints {}
 set pairs {}
 set sides [expr { $check eq "timing" ? {max min} : {min} }]
-foreach tile $tiles {
+foreach tile $searched {
   set inputs [get_pins -filter "direction == input" $tile/*]
   set inputs [lsearch -all -inline -not -exact $inputs [get_pins $tile/clk]]
   set outputs [get_pins -filter "direction == output" $tile/*]
@@ -348,11 +360,7 @@ if { $check eq "timing" } {
 # OCV derates. Pairs are the launching and capturing registers of the crossing paths, and the skew is
 # the west register's arrival less the east one's. Scan segments join whichever flops end and start
 # them, so only the functional crossings are paired.
-proc clock_arrival { instance } {
-  set pin [$instance find_pin CLK]
-  if { $pin eq "NULL" } {
-    error "[get_full_name $instance] has no CLK pin"
-  }
+proc pin_arrival { pin } {
   set vertex [lindex [$pin vertices] 0]
   set times {}
   foreach side {min max} {
@@ -365,54 +373,139 @@ proc clock_arrival { instance } {
   return [expr { ([lindex $times 0] + [lindex $times 1]) / 2.0 }]
 }
 
+proc clock_arrival { instance } {
+  set pin [$instance find_pin CLK]
+  if { $pin eq "NULL" } {
+    error "[get_full_name $instance] has no CLK pin"
+  }
+  return [pin_arrival $pin]
+}
+
 proc mean { values } {
   return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
 }
 
-if { $check eq "skew" } {
-  puts [format "%-6s%-26s %5s %17s %17s %7s %15s" "" boundary pairs "west mean (regs)" "east mean (regs)" skew "pairs min, max"]
-  foreach west [linsert $tiles 0 u_edge_west] east [concat $tiles u_edge_east] {
-    set arrivals {}
-    set differences {}
-    foreach pair [lsort -unique $pairs] {
-      lassign $pair from to launch capture
-      if { $from eq $west && $to eq $east } {
-        set west_register $launch
-        set east_register $capture
-      } elseif { $from eq $east && $to eq $west } {
-        set west_register $capture
-        set east_register $launch
-      } else {
-        continue
-      }
-      foreach side {west east} register [list $west_register $east_register] {
-        set name [get_full_name $register]
-        if { ![dict exists $arrivals $side $name] } {
-          dict set arrivals $side $name [clock_arrival $register]
-        }
-      }
-      set difference [expr { [dict get $arrivals west [get_full_name $west_register]] \
-        - [dict get $arrivals east [get_full_name $east_register]] }]
-      lappend differences $difference
-      if { ![info exists widest] || abs($difference) > abs([lindex $widest 0]) } {
-        set widest [list $difference [get_full_name $west_register] [get_full_name $east_register]]
+# The pairs of one boundary with their arrivals worked out afresh: the count, the mean arrival on each
+# side with its register count, the lowest and highest difference and the widest pair.
+proc boundary_pairs { west east } {
+  global pairs
+  set arrivals {}
+  set differences {}
+  set widest {}
+  foreach pair [lsort -unique $pairs] {
+    lassign $pair from to launch capture
+    if { $from eq $west && $to eq $east } {
+      set west_register $launch
+      set east_register $capture
+    } elseif { $from eq $east && $to eq $west } {
+      set west_register $capture
+      set east_register $launch
+    } else {
+      continue
+    }
+    foreach side {west east} register [list $west_register $east_register] {
+      set name [get_full_name $register]
+      if { ![dict exists $arrivals $side $name] } {
+        dict set arrivals $side $name [clock_arrival $register]
       }
     }
-    if { [llength $differences] == 0 } {
+    set difference [expr { [dict get $arrivals west [get_full_name $west_register]] \
+      - [dict get $arrivals east [get_full_name $east_register]] }]
+    lappend differences $difference
+    if { $widest eq "" || abs($difference) > abs([lindex $widest 0]) } {
+      set widest [list $difference [get_full_name $west_register] [get_full_name $east_register]]
+    }
+  }
+  if { [llength $differences] == 0 } {
+    return {}
+  }
+  set west_times [dict values [dict get $arrivals west]]
+  set east_times [dict values [dict get $arrivals east]]
+  set ranges {}
+  foreach times [list $west_times $east_times] {
+    lappend ranges [expr { [tcl::mathfunc::min {*}$times] - [mean $times] }] [expr { [tcl::mathfunc::max {*}$times] - [mean $times] }]
+  }
+  return [list [llength $differences] [mean $west_times] [llength $west_times] [mean $east_times] [llength $east_times] \
+    [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences] $widest $ranges]
+}
+
+if { $check eq "skew" } {
+  puts [format "%-6s%-26s %5s %17s %17s %7s %15s" "" boundary pairs "west mean (regs)" "east mean (regs)" skew "pairs min, max"]
+  set read_boundaries {}
+  foreach west [linsert $tiles 0 u_edge_west] east [concat $tiles u_edge_east] {
+    if { ([string match u_tile_* $west] && $west ni $searched) || ([string match u_tile_* $east] && $east ni $searched) } {
+      continue
+    }
+    lappend read_boundaries [list $west $east]
+    set figures [boundary_pairs $west $east]
+    if { $figures eq "" } {
       verdict 0 [format "%-26s no crossing path" "$west | $east"]
       continue
     }
-    set west_times [dict values [dict get $arrivals west]]
-    set east_times [dict values [dict get $arrivals east]]
-    set low [tcl::mathfunc::min {*}$differences]
-    set high [tcl::mathfunc::max {*}$differences]
+    lassign $figures count west_mean west_count east_mean east_count low high widest ranges
     verdict [expr { max(abs($low), abs($high)) <= $skew_limit }] [format "%-26s %5d %8.1f (%5d) %8.1f (%5d) %+7.1f %+7.1f, %+6.1f" \
-      "$west | $east" [llength $differences] [mean $west_times] [llength $west_times] [mean $east_times] \
-      [llength $east_times] [expr { [mean $west_times] - [mean $east_times] }] $low $high]
+      "$west | $east" $count $west_mean $west_count $east_mean $east_count [expr { $west_mean - $east_mean }] $low $high]
     puts [format "      widest pair %+.1f ps: %s against %s" {*}$widest]
-    unset widest
+    puts [format "      registers about their side's mean: west %+.1f to %+.1f ps, east %+.1f to %+.1f ps" {*}$ranges]
   }
   puts "Skew limit between neighbouring registers across a boundary: $skew_limit ps"
+}
+
+# TRIM CANDIDATES
+# FLAT_TRIM names boundaries with a clock buffer each, and FLAT_TRIM_CELLS the cells to try in its
+# place. Each cell is put in, the boundary's pairs are read again, and the buffer's own cell is put back.
+if { $check eq "skew" && [info exists ::env(FLAT_TRIM)] && $::env(FLAT_TRIM) ne "" } {
+  foreach {west east buffer} $::env(FLAT_TRIM) {
+    set instance [get_cells -quiet $buffer]
+    if { $instance eq "" || [list $west $east] ni $read_boundaries } {
+      puts "FAIL  trim: no buffer $buffer or no reading of $west | $east"
+      exit 1
+    }
+    set own [get_property $instance ref_name]
+    foreach cell $::env(FLAT_TRIM_CELLS) {
+      set library_cell [lindex [get_lib_cells -quiet */$cell] 0]
+      if { $library_cell eq "" } {
+        puts "FAIL  trim: no cell $cell"
+        exit 1
+      }
+      replace_cell $instance $library_cell
+      sta::find_timing_cmd 0
+      set figures [boundary_pairs $west $east]
+      if { $figures eq "" } {
+        puts "FAIL  trim: no crossing path of $west | $east with $cell"
+        exit 1
+      }
+      puts [format "TRIM  %s | %s %s %s %+.2f %+.2f" $west $east $buffer $cell {*}[lrange $figures 5 6]]
+    }
+    replace_cell $instance [lindex [get_lib_cells */$own] 0]
+  }
+}
+
+# LEAF WIRES
+# FLAT_LEAVES names clock leaf buffers by pattern, a strip each. Every leaf's output arrival and its
+# latest register's are given against the mean arrival of all the strip's registers.
+if { $check eq "skew" && [info exists ::env(FLAT_LEAVES)] && $::env(FLAT_LEAVES) ne "" } {
+  foreach pattern $::env(FLAT_LEAVES) {
+    set leaves {}
+    set registers {}
+    foreach leaf [get_cells $pattern] {
+      set output [get_pins [get_full_name $leaf]/Y]
+      set times [lmap pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] { pin_arrival $pin }]
+      if { [llength $times] == 0 } {
+        puts "FAIL  leaves: [get_full_name $leaf] drives no register"
+        exit 1
+      }
+      lappend registers {*}$times
+      lappend leaves [list [get_full_name $leaf] [get_property $leaf ref_name] [llength $times] [pin_arrival $output] \
+        [tcl::mathfunc::max {*}$times]]
+    }
+    set centre [mean $registers]
+    foreach leaf [lsort -dictionary -index 0 $leaves] {
+      lassign $leaf name cell count output latest
+      puts [format "LEAF  %s %s %d registers: output %+.1f ps, latest register %+.1f ps against the strip's mean, wire %.1f ps" \
+        $name $cell $count [expr { $output - $centre }] [expr { $latest - $centre }] [expr { $latest - $output }]]
+    }
+  }
 }
 
 # PATH REPORT

@@ -24,6 +24,8 @@ TOOLS = {
 
 # Folders of results from earlier stages, which are keyed through the stage chain.
 RESULT_FOLDERS = {"RESULTS_DIR", "OBJECTS_DIR", "REPORTS_DIR", "LOG_DIR"}
+# ORFS's own scripts, which the flow's version in every key already covers.
+FLOW_FOLDERS = {"SCRIPTS_DIR"}
 
 
 class StageError(Exception):
@@ -176,7 +178,7 @@ def resolve(text, here, environment):
     match = re.fullmatch(r"\$(?:::)?env\((\w+)\)([\w./+-]*)", text)
     if match:
         name, rest = match.groups()
-        if name in RESULT_FOLDERS:
+        if name in RESULT_FOLDERS or name in FLOW_FOLDERS:
             return None
         if name not in environment:
             raise StageError(f"{text} ({name} has no value known to the stage)")

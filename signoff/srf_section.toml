@@ -2,9 +2,13 @@ include = "signoff/srf_section.limits.toml"
 design = "designs/srf_section.json"
 patience = 4
 
+# The strip clock trim runs the routing check on its routed database with -D database=PATH.
+[vars]
+database = "build/srf_section/results/asap7/srf_section/base/6_final.odb"
+
 [files]
 synth = "build/srf_section/results/asap7/srf_section/base/1_2_yosys.v"
-odb = "build/srf_section/results/asap7/srf_section/base/6_final.odb"
+odb = "$database"
 gds = "build/srf_section/results/asap7/srf_section/base/6_final.gds"
 
 # HARDENED TILE

@@ -218,14 +218,42 @@ $east_tap rename clk_tap_east
 
 # STRIP TREES
 # Each end strip's registers get a tree built here in the tile's proportions: leaves of about 30
-# registers at the centre of their group, nine leaves to a quarter buffer and two quarters to a half,
-# all split along the strip. The tree builder's second level cut the strip's 14 um width in two
-# instead, which left its quarters 28 um tall with 8 to 12 leaves each, and in run S8 the west strip's
-# leaves 1.5 to 11.3 ps after their tile 0 partners at SS.
+# registers, nine leaves to a quarter buffer and two quarters to a half. Every split cuts its group
+# across the longer side of the group's bounding box, so that the groups stay compact where the strip
+# widens beside the fabric reset. In runs E4 and E5 a leaf cut from the strip by height alone spanned
+# 21 um in x there, and its M2 and M3 wiring took up to 14.5 ps to its last register.
 # Clock gates get a buffer of their own beside the root, because the tree that the tree builder grows
 # below a gate is about as deep as a half, a quarter and a leaf. On S8's placement the mask shadow's
 # registers came 60 ps after the west strip's at FF (118 at SS) with the gate on a leaf. With the
 # gate on the root's net, its 39 um run spread the strip's leaves 2 ps further.
+proc sink_centre { iterm } {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+}
+
+proc sink_span { sinks } {
+  set xs [lmap iterm $sinks { lindex [sink_centre $iterm] 0 }]
+  set ys [lmap iterm $sinks { lindex [sink_centre $iterm] 1 }]
+  return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+}
+
+# Splits sinks into count groups of equal size, each cut across the longer side of the group's box.
+proc split_sinks { sinks count } {
+  if { $count <= 1 } {
+    return [list $sinks]
+  }
+  set xs [lmap iterm $sinks { lindex [sink_centre $iterm] 0 }]
+  set ys [lmap iterm $sinks { lindex [sink_centre $iterm] 1 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set sorted [lsort -real -index 0 [lmap iterm $sinks { list [lindex [sink_centre $iterm] $axis] $iterm }]]
+  set sorted [lmap entry $sorted { lindex $entry 1 }]
+  set first [expr { $count / 2 }]
+  set cut [expr { round([llength $sorted] * double($first) / $count) }]
+  return [concat [split_sinks [lrange $sorted 0 [expr { $cut - 1 }]] $first] \
+    [split_sinks [lrange $sorted $cut end] [expr { $count - $first }]]]
+}
+
 proc strip_tree { name tap } {
   set sinks {}
   set gates {}
@@ -238,37 +266,40 @@ proc strip_tree { name tap } {
       lappend sinks $iterm
     }
   }
-  set sinks [lsort -command {apply {{a b} { expr { [lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1] } }}} $sinks]
-  set count [llength $sinks]
-  set quarters {}
-  set leaf_index 0
-  for {set quarter 0} {$quarter < 4} {incr quarter} {
-    set members [lrange $sinks [expr { $quarter * $count / 4 }] [expr { ($quarter + 1) * $count / 4 - 1 }]]
-    set leaves [expr { max(1, round([llength $members] / 30.0)) }]
-    set groups {}
-    for {set leaf 0} {$leaf < $leaves} {incr leaf} {
-      lappend groups [lrange $members [expr { $leaf * [llength $members] / $leaves }] \
-        [expr { ($leaf + 1) * [llength $members] / $leaves - 1 }]]
-    }
-    lappend quarters [list [clock_centre $members] $groups]
-  }
   set root_xy [clock_centre $sinks]
   set root [clock_buffer clk_${name}_root {*}$root_xy $tap]
   if { [llength $gates] } {
     clock_move $gates [clock_buffer clk_${name}_gate {*}$root_xy $tap]
   }
-  foreach half {0 1} {
-    lassign [lindex $quarters [expr { 2 * $half }] 0] x0 y0
-    lassign [lindex $quarters [expr { 2 * $half + 1 }] 0] x1 y1
+  set leaves {}
+  set quarter 0
+  foreach half_sinks [split_sinks $sinks 2] half {0 1} {
+    set quarters [split_sinks $half_sinks 2]
+    lassign [clock_centre [lindex $quarters 0]] x0 y0
+    lassign [clock_centre [lindex $quarters 1]] x1 y1
     set half_net [clock_buffer clk_${name}_half_$half [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }] $root]
-    foreach quarter [list [expr { 2 * $half }] [expr { 2 * $half + 1 }]] {
-      lassign [lindex $quarters $quarter] xy groups
-      set quarter_net [clock_buffer clk_${name}_quarter_$quarter {*}$xy $half_net]
-      foreach group $groups {
-        set leaf_net [clock_buffer clk_${name}_leaf_$leaf_index {*}[clock_centre $group] $quarter_net]
-        clock_move $group $leaf_net
-        incr leaf_index
+    foreach members $quarters {
+      set quarter_net [clock_buffer clk_${name}_quarter_$quarter {*}[clock_centre $members] $half_net]
+      foreach group [split_sinks $members [expr { max(1, round([llength $members] / 30.0)) }]] {
+        lappend leaves [list $quarter_net $group]
       }
+      incr quarter
+    }
+  }
+
+  # A group spread over more than one and a half times the strip's median box (width plus height) is
+  # driven as two halves, each by a buffer of half the leaf's drive. Each half then sees about half the
+  # load through half the wire, and the pair loads the quarter net as one leaf would.
+  set spans [lmap leaf $leaves { sink_span [lindex $leaf 1] }]
+  set median [lindex [lsort -real $spans] [expr { [llength $spans] / 2 }]]
+  set leaf_index 0
+  foreach leaf $leaves span $spans {
+    lassign $leaf quarter_net group
+    set parts [expr { $span > 1.5 * $median ? [split_sinks $group 2] : [list $group] }]
+    set cell [expr { [llength $parts] > 1 ? $::env(SECTION_CLOCK_HALF_LEAF) : "" }]
+    foreach part $parts {
+      clock_move $part [clock_buffer clk_${name}_leaf_$leaf_index {*}[clock_centre $part] $quarter_net $cell]
+      incr leaf_index
     }
   }
   return $leaf_index
@@ -315,10 +346,12 @@ aon_check
 
 # TRUNK AND TREE WIRES
 # Double spacing on the routing layers keeps the neighbours' coupling off the hand-built nets, which
-# the tree builder's own rule does not reach.
+# the tree builder's own rule does not reach. The end strips' chains, roots, halves and quarters take
+# it too. Their leaf nets, which reach 30 register pins on M1, are kept short by the grouping instead.
 create_ndr -name clock_trunk -spacing {M2:M7 *2}
 foreach net [$block getNets] {
-  if { [regexp {^clk_(trunk|root|repeater|branch|leaf)(_.*)?_net$} [$net getName]] } {
+  if { [regexp {^clk_(trunk|root|repeater|branch|leaf)(_.*)?_net$} [$net getName]]
+       || [regexp {^clk_(delay_(west|east)_\d+_net|tap_(west|east)|(west|east)_(root|gate|half_\d+|quarter_\d+)_net)$} [$net getName]] } {
     $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
   }
 }

@@ -107,10 +107,10 @@ export POST_DETAIL_PLACE_TCL = $(SECTION_HOOKS)/place_report.tcl
 # insertion delay for the end strips and for the north registers, in buffers of that type.
 # An end strip's chain is held on its route from the leaf to the root of the strip's tree, with its
 # last buffer at the given share of the route. A shorter share leaves the last buffer more wire to
-# drive, and a larger last buffer less delay, both more at SS than at FF. Estimated after the tree on
-# run S13's placement, the west share from 0.5 to 0.40 puts the strip 1.9 ps later at SS (1.2 at FF),
-# and BUFx3 at 0.92 in place of BUFx2 at 1.0 puts the east strip 3.2 ps earlier at SS (2.2 at FF).
-# The trims aim at the middle of each strip's spread of pairs at SS and FF in S13.
+# drive, and a larger last buffer less delay, both more at SS than at FF. The shares and last cells
+# below are where the trim on the routed layout starts, which then sizes each chain's last buffer.
+# A strip leaf whose registers spread much wider than the others is driven as two halves, each by the
+# half leaf cell.
 export SECTION_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 export SECTION_CLOCK_TRUNK_BUFFERS = 4
 export SECTION_CLOCK_WEST_DELAY = 1
@@ -120,6 +120,7 @@ export SECTION_CLOCK_EAST_LAST = BUFx3_ASAP7_75t_R
 export SECTION_CLOCK_WEST_SHARE = 0.40
 export SECTION_CLOCK_EAST_SHARE = 0.92
 export SECTION_CLOCK_NORTH_DELAY = 9
+export SECTION_CLOCK_HALF_LEAF = BUFx6f_ASAP7_75t_R
 export SECTION_RING_CLOCK_LEAVES = 3
 export SECTION_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_R \
   -root_buf BUFx12f_ASAP7_75t_R -sink_clustering_size 30 -sink_clustering_max_diameter 40
@@ -142,15 +143,17 @@ export HOLD_SLACK_MARGIN = 0
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SECTION_HOOKS)/global_route.tcl
 
-# DETAILED ROUTE ECO
-# In run E4 the router left one signal net of the west strip jogging past the end of a west strip
-# clock wire on M4, 0.117 um from it, which the router's own checks took for clean and sign-off's
-# routing check reported as three end-of-line keep-out markers at x = 15.415 um, y = 51.744 to 51.768
-# um (clk_west_quarter_2_net against u_edge_west/_0586_). The layout repeats exactly at the same
-# thread count, so that net is routed again with M4 blocked between the clock wire's end and its own
-# old jog.
-export POST_DETAIL_ROUTE_TCL = $(SECTION_HOOKS)/route_eco.tcl
-export SECTION_ROUTE_ECO = u_edge_west/_0586_ M4 15.39 51.68 15.55 51.79
+# STRIP CLOCK TRIM
+# The end strips' clock is trimmed on the routed layout by a stage of its own between detailed routing
+# and fill. It reads each end strip's boundary skew in flat timing with the flow's extraction, sizes the
+# strip chain's last buffer to the cell that centres the strip's pairs best at SS and FF, repairs the
+# hold that the change calls for at the strips, routes the touched nets again and reads the skew again.
+export SECTION_TRIM_CELLS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R \
+  BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+# The widest pair that the trim aims at, 2 ps inside the 10 ps limit for the 1.9 ps that the skew moved
+# between extraction and sign-off in earlier builds.
+export SECTION_TRIM_AIM = 8
+export SECTION_TRIM_HOLD_CELL = HB1xp67_ASAP7_75t_R
 
 # FINISH
 # The flow's IR analysis knows only one supply and feeds it from every top strap. Sign-off measures
