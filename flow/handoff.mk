@@ -39,13 +39,20 @@ HANDOFF_EARLY_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/srf_se
 HANDOFF_TILE_EARLY_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/srf_tile_$(corner)_early.lib)
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/srf_section_$(mode).sdc)
 HANDOFF_ARCS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/arcs_$(corner).log)
+# Input transitions of the comparisons after the one at ideal edges: the top of the range in which the
+# model's single-value checks hold, or points between those of its transition axis when it has one
+# (20 and 100 ps).
+HANDOFF_ARC_TRANSITIONS ?= 1
+HANDOFF_SLEW_ARCS = $(foreach transition,$(HANDOFF_ARC_TRANSITIONS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/arcs_$(corner)_$(transition)ps.log))
 
 # SUMMARY
-HANDOFF_LOGS = gds lef netlists \
-	$(foreach corner,$(HANDOFF_CORNERS),liberty_$(corner)_model tile_arrivals_$(corner) liberty_tile_$(corner)_write liberty_tile_$(corner) \
-	early_arrivals_$(corner) liberty_$(corner)_write liberty_$(corner)) \
+HANDOFF_LOGS = gds lef netlists shielded_pins \
+	$(foreach corner,$(HANDOFF_CORNERS),liberty_$(corner)_model tile_arrivals_$(corner) ceff_$(corner)_flat ceff_$(corner)_view \
+	liberty_tile_$(corner)_write liberty_tile_$(corner) early_arrivals_$(corner) liberty_$(corner)_early_checks liberty_$(corner)_write \
+	liberty_$(corner)) \
 	$(foreach corner,$(HANDOFF_CORNERS),spef_srf_section_$(corner) spef_srf_tile_$(corner)) $(addprefix sdc_,$(HANDOFF_MODES)) upf \
-	$(foreach corner,$(HANDOFF_CORNERS),arcs_$(corner)_model arcs_$(corner))
+	$(foreach corner,$(HANDOFF_CORNERS),arcs_$(corner)_model arcs_$(corner)) \
+	$(foreach transition,$(HANDOFF_ARC_TRANSITIONS),$(foreach corner,$(HANDOFF_CORNERS),arcs_$(corner)_$(transition)ps_model arcs_$(corner)_$(transition)ps))
 
 handoff: handoff-gds handoff-lef handoff-liberty handoff-netlists handoff-spef handoff-sdc handoff-upf handoff-arcs
 	@cd $(HANDOFF_DIR) && grep -h -E "^(PASS|FAIL)" $(addsuffix .log,$(HANDOFF_LOGS))
@@ -59,7 +66,7 @@ handoff-netlists: $(HANDOFF_DIR)/srf_section.v
 handoff-spef: $(HANDOFF_SPEFS)
 handoff-sdc: $(HANDOFF_SDCS)
 handoff-upf: $(HANDOFF_DIR)/srf_section.upf
-handoff-arcs: $(HANDOFF_ARCS)
+handoff-arcs: $(HANDOFF_ARCS) $(HANDOFF_SLEW_ARCS)
 
 # Every view is written under a temporary name, read back, and only then renamed, so that a view that
 # fails its read-back is never left as done.
@@ -118,10 +125,12 @@ $(HANDOFF_DIR)/srf_tile_%.spef: $(HANDOFF_TILE_DB) flow/handoff/spef.tcl flow/ha
 # LIBERTY
 # One session a corner, with only that corner loaded, from the top's database with the tile's views.
 # This is write_timing_model's library with the derates put in, before its output tables are set.
-# The checks are single values at an ideal input edge. A transition axis (for example 4 12 30 70 150
-# 300, which covers a BUFx4 at the chip over 3 to 46 fF) makes them tables. At SS on run E3's top it
-# took 1291 s at 4 threads, but the method check after the passes then failed by 16.4 ps, so the axis
-# stays off until that is understood.
+# The checks are single values at an ideal input edge. They move by about 0.4 ps for each ps of input
+# transition at SS, and the tap input setup checks already read 2.0 ps below flat timing at an ideal
+# edge there, so they hold within the bound only up to 1 ps of input transition (run E5: -2.4 ps at
+# 1 ps). The tile's axis (4 12 30 70 150 300) gives tables that held at 20 ps at every corner and at
+# 100 ps at TT and FF, but read 2.6 ps below flat timing at SS at 100 ps, between the 70 and 150 ps
+# points, and each model session then took 50 minutes instead of 6.
 HANDOFF_MODEL_TRANSITIONS ?=
 
 $(HANDOFF_DIR)/srf_section_%_model.lib: $(HANDOFF_DIR)/srf_section_%.spef $(HANDOFF_TILE_VIEWS)/srf_tile_%.lib \
@@ -158,12 +167,53 @@ $(HANDOFF_DIR)/tile_arrivals_%.tsv: $(HANDOFF_TILE_DB) $(HANDOFF_TILE_SPEF_SOURC
 	grep -E "^(PASS|FAIL)" $(HANDOFF_DIR)/tile_arrivals_$*.log
 	mv $@.new $@
 
+# SHIELDED TILE PINS
+# A tile input whose wire holds its capacitance behind resistance shows its driver less than the pin
+# capacitance of the view. The bound is on the Elmore time constant of the pin's net, load pins
+# included, from the tile's own SPEF. tap_wr_data[0] of run E5 (6.4 ps) put its driver 3.6 ps late
+# at SS, so a pin under 0.75 ps moves its driver by about 0.4 ps or less. The bound also falls in
+# E5's gap between 0.69 and 0.98 ps, so a small change of extraction does not move a pin across it.
+HANDOFF_SHIELD_BOUND ?= 0.75
+
+$(HANDOFF_DIR)/tile_shielded.tsv: $(HANDOFF_TILE_DB) $(HANDOFF_TILE_SPEF_SOURCE) flow/handoff/shielded_pins.tcl flow/handoff/wrapper.tcl
+	mkdir -p $(HANDOFF_DIR)
+	$(call HANDOFF_LIBS,slow) HANDOFF_CORNER=slow HANDOFF_TILE_DB=$(HANDOFF_TILE_DB) HANDOFF_TILE_SPEF=$(HANDOFF_TILE_SPEF_SOURCE) \
+	HANDOFF_SHIELD_BOUND=$(HANDOFF_SHIELD_BOUND) HANDOFF_SHIELDED=$@.new HANDOFF_TILE_INPUTS=$(HANDOFF_DIR)/tile_inputs.tsv \
+		$(HANDOFF_OPENROAD) flow/handoff/shielded_pins.tcl > $(HANDOFF_DIR)/shielded_pins.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/shielded_pins.log; exit 1; }
+	grep -E "^(PASS|FAIL)" $(HANDOFF_DIR)/shielded_pins.log
+	mv $@.new $@
+
+# The effective capacitance of each shielded pin's driver on all eight copies, in flat timing and on
+# the tile's late view, and the early views' pin capacitance that makes the two agree.
+$(HANDOFF_DIR)/ceff_%_flat.tsv: $(HANDOFF_DIR)/tile_shielded.tsv $(HANDOFF_DIR)/srf_section_%.spef $(HANDOFF_DIR)/srf_tile_%.spef \
+		$(HANDOFF_DIR)/srf_section.v flow/handoff/effective_capacitance.tcl flow/handoff/wrapper.tcl
+	$(call HANDOFF_LIBS,$*) HANDOFF_CEFF_SIDE=flat HANDOFF_CORNER=$* HANDOFF_SHIELDED=$< \
+	HANDOFF_SECTION_NETLIST=$(HANDOFF_DIR)/srf_section.v HANDOFF_TILE_NETLIST=$(HANDOFF_DIR)/srf_tile.v \
+	HANDOFF_SECTION_SPEF=$(HANDOFF_DIR)/srf_section_$*.spef HANDOFF_TILE_SPEF=$(HANDOFF_DIR)/srf_tile_$*.spef HANDOFF_CEFF_OUT=$@.new \
+		$(HANDOFF_STA) flow/handoff/effective_capacitance.tcl > $(HANDOFF_DIR)/ceff_$*_flat.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/ceff_$*_flat.log; exit 1; }
+	grep -E "^(PASS|FAIL)" $(HANDOFF_DIR)/ceff_$*_flat.log
+	mv $@.new $@
+
+$(HANDOFF_DIR)/tile_pin_caps_%.tsv: $(HANDOFF_DIR)/ceff_%_flat.tsv $(HANDOFF_DIR)/tile_shielded.tsv $(HANDOFF_DIR)/srf_section_%.spef \
+		$(HANDOFF_TILE_VIEWS)/srf_tile_%.lib flow/handoff/effective_capacitance.tcl flow/handoff/wrapper.tcl
+	$(call HANDOFF_LIBS,$*) HANDOFF_CEFF_SIDE=view HANDOFF_CORNER=$* HANDOFF_SHIELDED=$(HANDOFF_DIR)/tile_shielded.tsv \
+	HANDOFF_TILE_LIB=$(HANDOFF_TILE_VIEWS)/srf_tile_$*.lib HANDOFF_SECTION_DB=$(HANDOFF_SECTION_DB) \
+	HANDOFF_SECTION_SPEF=$(HANDOFF_DIR)/srf_section_$*.spef HANDOFF_CEFF_FLAT=$< HANDOFF_CEFF_OUT=$(HANDOFF_DIR)/ceff_$*_view.tsv \
+	HANDOFF_PIN_CAPS=$@.new \
+		$(HANDOFF_OPENROAD) flow/handoff/effective_capacitance.tcl > $(HANDOFF_DIR)/ceff_$*_view.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/ceff_$*_view.log; exit 1; }
+	grep -E "^(PASS|FAIL)" $(HANDOFF_DIR)/ceff_$*_view.log
+	mv $@.new $@
+
 HANDOFF_TILE_EARLY = HANDOFF_EARLY_CELL=srf_tile HANDOFF_CORNER=$(1) HANDOFF_MODEL=$(HANDOFF_TILE_VIEWS)/srf_tile_$(1).lib \
 	HANDOFF_EARLY_ARRIVALS=$(HANDOFF_DIR)/tile_arrivals_$(1).tsv HANDOFF_EARLY_NETLIST=$(HANDOFF_DIR)/srf_tile.v \
-	HANDOFF_EARLY_OUT=$(HANDOFF_DIR)/tile_$(1)_late.tsv HANDOFF_CLOCK_SLEW=$(call HANDOFF_CLOCK_SLEW,$(1))
+	HANDOFF_EARLY_OUT=$(HANDOFF_DIR)/tile_$(1)_late.tsv HANDOFF_CLOCK_SLEW=$(call HANDOFF_CLOCK_SLEW,$(1)) \
+	HANDOFF_PIN_CAPS=$(HANDOFF_DIR)/tile_pin_caps_$(1).tsv
 
 $(HANDOFF_DIR)/srf_tile_%_early.lib: $(HANDOFF_TILE_VIEWS)/srf_tile_%.lib $(HANDOFF_DIR)/tile_arrivals_%.tsv \
-		$(HANDOFF_DIR)/srf_section.v flow/handoff/early.tcl flow/handoff/wrapper.tcl
+		$(HANDOFF_DIR)/tile_pin_caps_%.tsv $(HANDOFF_DIR)/srf_section.v flow/handoff/early.tcl flow/handoff/wrapper.tcl
 	$(call HANDOFF_TILE_EARLY,$*) HANDOFF_EARLY_STEP=write HANDOFF_EARLY_MODEL=$@.new \
 		$(HANDOFF_STA) flow/handoff/early.tcl > $(HANDOFF_DIR)/liberty_tile_$*_write.log 2>&1 \
 		|| { tail -20 $(HANDOFF_DIR)/liberty_tile_$*_write.log; exit 1; }
@@ -187,16 +237,32 @@ $(HANDOFF_DIR)/early_%.tsv: $(HANDOFF_DIR)/srf_section_%.spef $(HANDOFF_TILE_VIE
 	grep -E "^(PASS|FAIL)" $(HANDOFF_DIR)/early_arrivals_$*.log
 	mv $@.new $@
 
+# The hold checks of the early library, measured as the model's are but with the tile's early view
+# read with -min beside its late view. The setup checks of this session are not used.
+$(HANDOFF_DIR)/early_checks_%.lib: $(HANDOFF_DIR)/srf_section_%.spef $(HANDOFF_TILE_VIEWS)/srf_tile_%.lib \
+		$(HANDOFF_DIR)/srf_tile_%_early.lib sdc/srf_section_views.sdc sdc/srf_section_func.sdc flow/handoff/model.tcl \
+		flow/common/derate_model.tcl
+	$(call HANDOFF_LIBS,$*) HANDOFF_TILE_LIB=$(HANDOFF_TILE_VIEWS)/srf_tile_$*.lib HANDOFF_TILE_EARLY_LIB=$(HANDOFF_DIR)/srf_tile_$*_early.lib \
+	HANDOFF_CORNER=$* HANDOFF_SECTION_DB=$(HANDOFF_SECTION_DB) HANDOFF_SECTION_SPEF=$< HANDOFF_MODEL=$@.new \
+	HANDOFF_VIEWS_SDC=$(abspath sdc/srf_section_views.sdc) SECTION_SDC_DIR=$(abspath sdc) \
+	HANDOFF_MODEL_TRANSITIONS="$(HANDOFF_MODEL_TRANSITIONS)" \
+		$(HANDOFF_OPENROAD) flow/handoff/model.tcl > $(HANDOFF_DIR)/liberty_$*_early_checks.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/liberty_$*_early_checks.log; exit 1; }
+	grep -E "^(PASS|FAIL|Model)" $(HANDOFF_DIR)/liberty_$*_early_checks.log
+	rm -f $@.new.raw
+	mv $@.new $@
+
 HANDOFF_INTERMEDIATES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/early_$(corner).tsv $(HANDOFF_DIR)/tile_arrivals_$(corner).tsv \
-	$(HANDOFF_DIR)/srf_section_$(corner)_model.lib)
+	$(HANDOFF_DIR)/srf_section_$(corner)_model.lib $(HANDOFF_DIR)/early_checks_$(corner).lib $(HANDOFF_DIR)/ceff_$(corner)_flat.tsv \
+	$(HANDOFF_DIR)/tile_pin_caps_$(corner).tsv) $(HANDOFF_DIR)/tile_shielded.tsv
 .SECONDARY: $(HANDOFF_INTERMEDIATES)
 
 HANDOFF_EARLY = HANDOFF_EARLY_CELL=srf_section HANDOFF_CORNER=$(1) HANDOFF_MODEL=$(HANDOFF_DIR)/srf_section_$(1)_model.lib \
 	HANDOFF_EARLY_ARRIVALS=$(HANDOFF_DIR)/early_$(1).tsv HANDOFF_EARLY_NETLIST=$(HANDOFF_DIR)/srf_section.v \
-	HANDOFF_EARLY_OUT=$(HANDOFF_DIR)/early_$(1)_late.tsv
+	HANDOFF_EARLY_OUT=$(HANDOFF_DIR)/early_$(1)_late.tsv HANDOFF_EARLY_CHECKS_MODEL=$(HANDOFF_DIR)/early_checks_$(1).lib
 
-$(HANDOFF_DIR)/srf_section_%.lib: $(HANDOFF_DIR)/srf_section_%_model.lib $(HANDOFF_DIR)/early_%.tsv $(HANDOFF_DIR)/srf_section.v \
-		flow/handoff/early.tcl flow/handoff/wrapper.tcl
+$(HANDOFF_DIR)/srf_section_%.lib: $(HANDOFF_DIR)/srf_section_%_model.lib $(HANDOFF_DIR)/early_checks_%.lib $(HANDOFF_DIR)/early_%.tsv \
+		$(HANDOFF_DIR)/srf_section.v flow/handoff/early.tcl flow/handoff/wrapper.tcl
 	$(call HANDOFF_EARLY,$*) HANDOFF_EARLY_STEP=write HANDOFF_LATE_MODEL=$@.new \
 	HANDOFF_EARLY_MODEL=$(HANDOFF_DIR)/srf_section_$*_early.lib.new \
 		$(HANDOFF_STA) flow/handoff/early.tcl > $(HANDOFF_DIR)/liberty_$*_write.log 2>&1 \
@@ -208,6 +274,8 @@ $(HANDOFF_DIR)/srf_section_%.lib: $(HANDOFF_DIR)/srf_section_%_model.lib $(HANDO
 	grep -E "^(PASS|FAIL)" $(HANDOFF_DIR)/liberty_$*_write.log $(HANDOFF_DIR)/liberty_$*.log
 	mv $@.new $@
 	mv $(HANDOFF_DIR)/srf_section_$*_early.lib.new $(HANDOFF_DIR)/srf_section_$*_early.lib
+	@# The early library is written first, so it would look older than the late one to the next run.
+	touch $(HANDOFF_DIR)/srf_section_$*_early.lib
 
 # Both libraries are written by the rule above.
 $(HANDOFF_DIR)/srf_section_%_early.lib: $(HANDOFF_DIR)/srf_section_%.lib
@@ -281,30 +349,51 @@ HANDOFF_ARC_PORTS = eb_in_data[0] eb_in_valid[15] wb_in_data[511] eb_out_data[0]
 # both, as for a model without early arcs (remove the arcs logs when changing it).
 HANDOFF_ARCS_EARLY_SUFFIX ?= _early
 
-$(HANDOFF_DIR)/arcs_%.log: $(HANDOFF_DIR)/srf_section_%.lib $(HANDOFF_DIR)/srf_section_%$(HANDOFF_ARCS_EARLY_SUFFIX).lib \
-		$(HANDOFF_DIR)/srf_section_%.spef $(HANDOFF_DIR)/srf_tile_%.spef $(HANDOFF_DIR)/srf_section.v flow/handoff/arcs.tcl \
-		flow/handoff/wrapper.tcl
-	HANDOFF_ARCS_SIDE=model HANDOFF_CORNER=$* HANDOFF_MODEL=$< HANDOFF_SECTION_NETLIST=$(HANDOFF_DIR)/srf_section.v \
-	HANDOFF_EARLY_MODEL=$(HANDOFF_DIR)/srf_section_$*$(HANDOFF_ARCS_EARLY_SUFFIX).lib \
-	HANDOFF_ARC_PORTS="$(HANDOFF_ARC_PORTS)" HANDOFF_ARCS_OUT=$(HANDOFF_DIR)/arcs_$*_model.tsv \
-		$(HANDOFF_STA) flow/handoff/arcs.tcl > $(HANDOFF_DIR)/arcs_$*_model.log 2>&1 \
-		|| { tail -20 $(HANDOFF_DIR)/arcs_$*_model.log; exit 1; }
-	$(call HANDOFF_LIBS,$*) HANDOFF_ARCS_SIDE=flat HANDOFF_CORNER=$* HANDOFF_ARC_PORTS="$(HANDOFF_ARC_PORTS)" \
+# Every shielded tile pin is measured as well, through the section port that drives it on tiles 0, 3
+# and 7. The clock pin has no arc of its own, and every arc through the tile times it.
+HANDOFF_SHIELDED_PORTS = $$(awk -F '\t' '$$1 ~ /^u_tile_[037]$$/ && $$3 ~ /^(tap|eb|wb|ring|pwr)_/ { print $$3 }' $(HANDOFF_DIR)/ceff_$(1)_flat.tsv \
+	| sort -u | grep -v -x -F $(foreach port,$(HANDOFF_ARC_PORTS),-e '$(port)'))
+
+# Both sides of one comparison at corner $(1), written under the name $(2), with any further settings
+# $(3) on both sides.
+HANDOFF_ARCS_RUN = HANDOFF_ARCS_SIDE=model HANDOFF_CORNER=$(1) HANDOFF_MODEL=$(HANDOFF_DIR)/srf_section_$(1).lib \
+	HANDOFF_SECTION_NETLIST=$(HANDOFF_DIR)/srf_section.v HANDOFF_EARLY_MODEL=$(HANDOFF_DIR)/srf_section_$(1)$(HANDOFF_ARCS_EARLY_SUFFIX).lib \
+	HANDOFF_ARC_PORTS="$(HANDOFF_ARC_PORTS) $(call HANDOFF_SHIELDED_PORTS,$(1))" HANDOFF_ARCS_OUT=$(HANDOFF_DIR)/$(2)_model.tsv $(3) \
+		$(HANDOFF_STA) flow/handoff/arcs.tcl > $(HANDOFF_DIR)/$(2)_model.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/$(2)_model.log; exit 1; }; \
+	$(call HANDOFF_LIBS,$(1)) HANDOFF_ARCS_SIDE=flat HANDOFF_CORNER=$(1) HANDOFF_ARC_PORTS="$(HANDOFF_ARC_PORTS) $(call HANDOFF_SHIELDED_PORTS,$(1))" \
 	HANDOFF_SECTION_NETLIST=$(HANDOFF_DIR)/srf_section.v HANDOFF_TILE_NETLIST=$(HANDOFF_DIR)/srf_tile.v \
-	HANDOFF_SECTION_SPEF=$(HANDOFF_DIR)/srf_section_$*.spef HANDOFF_TILE_SPEF=$(HANDOFF_DIR)/srf_tile_$*.spef \
-	HANDOFF_ARCS_MODEL=$(HANDOFF_DIR)/arcs_$*_model.tsv HANDOFF_ARCS_OUT=$(HANDOFF_DIR)/arcs_$*_flat.tsv \
-		$(HANDOFF_STA) flow/handoff/arcs.tcl > $@.new 2>&1 || { tail -30 $@.new; exit 1; }
-	grep -E "^(PASS|FAIL)" $(HANDOFF_DIR)/arcs_$*_model.log
-	sed -n '/^port /,$$p' $@.new
-	mv $@.new $@
+	HANDOFF_SECTION_SPEF=$(HANDOFF_DIR)/srf_section_$(1).spef HANDOFF_TILE_SPEF=$(HANDOFF_DIR)/srf_tile_$(1).spef \
+	HANDOFF_ARCS_MODEL=$(HANDOFF_DIR)/$(2)_model.tsv HANDOFF_ARCS_OUT=$(HANDOFF_DIR)/$(2)_flat.tsv $(3) \
+		$(HANDOFF_STA) flow/handoff/arcs.tcl > $(HANDOFF_DIR)/$(2).log.new 2>&1 || { tail -30 $(HANDOFF_DIR)/$(2).log.new; exit 1; }; \
+	grep -E "^(PASS|FAIL)" $(HANDOFF_DIR)/$(2)_model.log; \
+	sed -n '/^port /,$$p' $(HANDOFF_DIR)/$(2).log.new; \
+	mv $(HANDOFF_DIR)/$(2).log.new $(HANDOFF_DIR)/$(2).log
+
+$(HANDOFF_DIR)/arcs_%.log: $(HANDOFF_DIR)/srf_section_%.lib $(HANDOFF_DIR)/srf_section_%$(HANDOFF_ARCS_EARLY_SUFFIX).lib \
+		$(HANDOFF_DIR)/srf_section_%.spef $(HANDOFF_DIR)/srf_tile_%.spef $(HANDOFF_DIR)/srf_section.v $(HANDOFF_DIR)/ceff_%_flat.tsv \
+		flow/handoff/arcs.tcl flow/handoff/wrapper.tcl
+	$(call HANDOFF_ARCS_RUN,$*,arcs_$*)
+
+# The model's checks are tables on the input transition, so the comparison is made again with every
+# measured input driven at each transition of HANDOFF_ARC_TRANSITIONS.
+define HANDOFF_SLEW_ARCS_RULE
+$(HANDOFF_DIR)/arcs_$(1)_$(2)ps.log: $(HANDOFF_DIR)/arcs_$(1).log
+	$$(call HANDOFF_ARCS_RUN,$(1),arcs_$(1)_$(2)ps,HANDOFF_ARC_TRANSITION=$(2))
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach transition,$(HANDOFF_ARC_TRANSITIONS),\
+	$(eval $(call HANDOFF_SLEW_ARCS_RULE,$(corner),$(transition)))))
 
 # BAD INPUTS AND THE ARC BOUND
 # Each read-back must refuse its bad input: the LEF abstract cut off halfway through its pins, the late
 # library in place of the section's early one, write_timing_model's own library in place of the late
-# one set on the measured arrivals, and the tile's late view in place of its early one. Every arc
-# class must then hold the bound at every corner.
+# one set on the measured arrivals, and the tile's late view in place of its early one. The search for
+# shielded pins must refuse the tile's SPEF cut off halfway. Every arc class must then hold the bound
+# at every corner.
 handoff-test: $(HANDOFF_DIR)/srf_section.lef $(HANDOFF_DIR)/srf_section_slow_early.lib $(HANDOFF_DIR)/srf_tile_slow_early.lib \
-		$(HANDOFF_ARCS)
+		$(HANDOFF_DIR)/tile_shielded.tsv $(HANDOFF_DIR)/tile_pin_caps_slow.tsv $(HANDOFF_DIR)/early_checks_slow.lib $(HANDOFF_ARCS) \
+		$(HANDOFF_SLEW_ARCS)
+	@echo "shielded tile pins: $$(cut -f 1 $(HANDOFF_DIR)/tile_shielded.tsv | tr '\n' ' ')"
 	head -n $$(( $$(wc -l < $<) / 2 )) $< > $(HANDOFF_DIR)/truncated.lef
 	! HANDOFF_LEF=$(HANDOFF_DIR)/truncated.lef $(HANDOFF_LEF_CHECK) > $(HANDOFF_DIR)/truncated_lef.log 2>&1
 	grep -q "^FAIL  read_lef: ODB-0292" $(HANDOFF_DIR)/truncated_lef.log
@@ -315,6 +404,7 @@ handoff-test: $(HANDOFF_DIR)/srf_section.lef $(HANDOFF_DIR)/srf_section_slow_ear
 	! $(call HANDOFF_EARLY,slow) HANDOFF_EARLY_STEP=check HANDOFF_LATE_MODEL=$(HANDOFF_DIR)/srf_section_slow.lib \
 	HANDOFF_EARLY_MODEL=$(HANDOFF_DIR)/late_as_early.lib $(HANDOFF_STA) flow/handoff/early.tcl > $(HANDOFF_DIR)/late_as_early.log 2>&1
 	grep -q "^FAIL  slow: srf_section, .* early arrivals within" $(HANDOFF_DIR)/late_as_early.log
+	grep -q "^FAIL  slow: srf_section, .* early hold checks as measured" $(HANDOFF_DIR)/late_as_early.log
 	@echo "late library as the early one: refused as expected"
 
 	! $(call HANDOFF_EARLY,slow) HANDOFF_EARLY_STEP=check HANDOFF_LATE_MODEL=$(HANDOFF_DIR)/srf_section_slow_model.lib \
@@ -328,11 +418,23 @@ handoff-test: $(HANDOFF_DIR)/srf_section.lef $(HANDOFF_DIR)/srf_section_slow_ear
 	! $(call HANDOFF_TILE_EARLY,slow) HANDOFF_EARLY_STEP=check HANDOFF_EARLY_MODEL=$(HANDOFF_DIR)/tile_late_as_early.lib \
 		$(HANDOFF_STA) flow/handoff/early.tcl > $(HANDOFF_DIR)/tile_late_as_early.log 2>&1
 	grep -q "^FAIL  slow: srf_tile, .* early arrivals within" $(HANDOFF_DIR)/tile_late_as_early.log
+	grep -q "^FAIL  slow: srf_tile, 0 of [1-9][0-9]* shielded pin capacitances" $(HANDOFF_DIR)/tile_late_as_early.log
 	@echo "tile late view as the early one: refused as expected"
 
+	head -n $$(( $$(wc -l < $(HANDOFF_TILE_SPEF_SOURCE)) / 2 )) $(HANDOFF_TILE_SPEF_SOURCE) > $(HANDOFF_DIR)/truncated_tile.spef
+	! $(call HANDOFF_LIBS,slow) HANDOFF_CORNER=slow HANDOFF_TILE_DB=$(HANDOFF_TILE_DB) HANDOFF_TILE_SPEF=$(HANDOFF_DIR)/truncated_tile.spef \
+	HANDOFF_SHIELD_BOUND=$(HANDOFF_SHIELD_BOUND) HANDOFF_SHIELDED=$(HANDOFF_DIR)/truncated_shielded.tsv \
+	HANDOFF_TILE_INPUTS=$(HANDOFF_DIR)/truncated_inputs.tsv \
+		$(HANDOFF_OPENROAD) flow/handoff/shielded_pins.tcl > $(HANDOFF_DIR)/truncated_spef.log 2>&1
+	grep -q "^FAIL  slow: [1-9][0-9]* of [0-9]* tile inputs have no net in the SPEF" $(HANDOFF_DIR)/truncated_spef.log
+	rm -f $(HANDOFF_DIR)/truncated_tile.spef
+	@echo "tile SPEF cut off halfway: refused as expected"
+
 	@status=0; for corner in $(HANDOFF_CORNERS); do \
-		grep -E "^(PASS|FAIL)  $$corner: .*(model less flat|no arc measured)" $(HANDOFF_DIR)/arcs_$$corner.log; \
-		grep -q -E "^PASS  $$corner: .* arc classes within the bound" $(HANDOFF_DIR)/arcs_$$corner.log || status=1; \
+		for log in arcs_$$corner $(foreach transition,$(HANDOFF_ARC_TRANSITIONS),arcs_$${corner}_$(transition)ps); do \
+			grep -E "^(PASS|FAIL)  $$corner: .*(model less flat|no arc measured|arc classes within)" $(HANDOFF_DIR)/$$log.log; \
+			grep -q -E "^PASS  $$corner: .* arc classes within the bound" $(HANDOFF_DIR)/$$log.log || status=1; \
+		done; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "arcs: every class within the bound at every corner"; \
 	else echo "arcs: some class out of the bound or not measured"; fi; \

@@ -72,6 +72,12 @@ if { [llength $measured] != [llength $::env(HANDOFF_ARC_PORTS)] } {
   puts "FAIL  not every port of '$::env(HANDOFF_ARC_PORTS)' found"
   exit 1
 }
+# Given an input transition, both sides drive every measured input with it, so that the model's
+# checks are compared on their transition axis and not only at an ideal edge.
+if { [info exists ::env(HANDOFF_ARC_TRANSITION)] } {
+  set_input_transition $::env(HANDOFF_ARC_TRANSITION) [get_ports -filter "direction == input" $::env(HANDOFF_ARC_PORTS)]
+}
+
 # An output is timed against its own interface's clock only, so that every launch is the clock's
 # first edge and the arrival counts from zero.
 foreach port $measured {
@@ -222,6 +228,7 @@ if { $side eq "flat" } {
         $verdict $corner $label [llength $differences] $smallest $largest $low $high]
     }
   }
-  puts [format "%s  %s: %d of %d arc classes within the bound at %s fF" [expr { $failed ? "FAIL" : "PASS" }] \
-    $corner [expr { $counted - $failed }] $counted $::env(HANDOFF_ARC_LOAD)]
+  set edge [expr { [info exists ::env(HANDOFF_ARC_TRANSITION)] ? "$::env(HANDOFF_ARC_TRANSITION) ps input transition" : "ideal input edges" }]
+  puts [format "%s  %s: %d of %d arc classes within the bound at %s fF and %s" [expr { $failed ? "FAIL" : "PASS" }] \
+    $corner [expr { $counted - $failed }] $counted $::env(HANDOFF_ARC_LOAD) $edge]
 }

@@ -5,6 +5,36 @@ set late_model $::env(HANDOFF_MODEL)
 set early_model $::env(HANDOFF_EARLY_MODEL)
 set anchored_model [expr { [info exists ::env(HANDOFF_LATE_MODEL)] ? $::env(HANDOFF_LATE_MODEL) : "" }]
 source [file join [file dirname [info script]] wrapper.tcl]
+source [file join [file dirname [info script]] .. common derate_model.tcl]
+
+# EARLY PIN CAPACITANCE AND HOLD CHECKS
+# The tile's shielded pins take the capacitance that their drivers see in flat timing, for each edge.
+# The section's hold checks come from the model measured with the tile's early views on min paths.
+set pin_caps {}
+if { [info exists ::env(HANDOFF_PIN_CAPS)] } {
+  set stream [open $::env(HANDOFF_PIN_CAPS)]
+  while { [gets $stream line] >= 0 } {
+    set fields [split $line \t]
+    if { [llength $fields] != 4 } {
+      puts "FAIL  $corner: unexpected line in [file tail $::env(HANDOFF_PIN_CAPS)]: $line"
+      exit 1
+    }
+    dict set pin_caps [lindex $fields 0] [lrange $fields 2 3]
+  }
+  close $stream
+}
+set early_holds {}
+if { [info exists ::env(HANDOFF_EARLY_CHECKS_MODEL)] } {
+  dict for {key values} [derate_model::raw_checks $::env(HANDOFF_EARLY_CHECKS_MODEL)] {
+    if { [lindex $key 2] eq "hold" } {
+      dict set early_holds $key $values
+    }
+  }
+  if { [dict size $early_holds] == 0 } {
+    puts "FAIL  $corner: no hold checks in [file tail $::env(HANDOFF_EARLY_CHECKS_MODEL)]"
+    exit 1
+  }
+}
 
 # READ CONDITIONS
 # The section's tables are set at the 10 fF port load of its arrivals. The tile's are set with no port
@@ -108,12 +138,14 @@ foreach key [dict keys $measured_early] {
 # measured late arrival, because write_timing_model builds its tables from the arrival with the port
 # load set aside and adds only the driver's own change in delay, which leaves out the delay of the
 # output net's resistance into that load.
-proc anchored_copy { source_file target_file library comment offsets slope table_types } {
+proc anchored_copy { source_file target_file library comment offsets slope table_types { pin_caps {} } { holds {} } } {
   upvar corner corner cell cell
   set source [open $source_file]
   set target [open $target_file w]
   set moved 0
   set renamed 0
+  set recapped 0
+  set replaced_holds 0
   set pin ""
   set related ""
   set type ""
@@ -133,7 +165,13 @@ proc anchored_copy { source_file target_file library comment offsets slope table
       set type ""
       set related ""
       set capacitance 0.0
-    } elseif { [regexp {^\s*capacitance : ([-0-9.eE+]+);} $line -> capacitance] } {
+    } elseif { [regexp {^(\s*)capacitance : ([-0-9.eE+]+);} $line -> indent capacitance] } {
+      if { [dict exists $pin_caps $pin] } {
+        lassign [dict get $pin_caps $pin] rise fall
+        set line [format "%scapacitance : %s;\n%srise_capacitance : %s;\n%sfall_capacitance : %s;" \
+          $indent [expr { min($rise, $fall) }] $indent $rise $indent $fall]
+        incr recapped
+      }
     } elseif { [regexp {^\s*index_1\("([^"]*)"\)} $line -> index] } {
       set loads [split [string map {" " ""} $index] ,]
     } elseif { [regexp {related_pin : "(.*)";} $line -> related] } {
@@ -162,6 +200,14 @@ proc anchored_copy { source_file target_file library comment offsets slope table
           format %.5f [expr { $anchor + $slope * ($value - $read_late) + $extra * ($axis - $reference) }]
         }] ,]$tail"
         incr moved
+      } elseif { $type eq "hold_rising" && [dict size $holds] > 0 } {
+        set key [list $pin $related hold [lindex [split $group _] 0]]
+        if { ![dict exists $holds $key] || [llength [split $values ,]] != [llength [split [dict get $holds $key] ,]] } {
+          puts "FAIL  $corner: the early checks have no hold arc of $pin to $related ($group) of the same size"
+          exit 1
+        }
+        set line "$head[dict get $holds $key]$tail"
+        incr replaced_holds
       } elseif { $type in {setup_rising hold_rising min_clock_tree_path max_clock_tree_path} \
         || $group in {rise_transition fall_transition} } {
       } else {
@@ -175,6 +221,10 @@ proc anchored_copy { source_file target_file library comment offsets slope table
   close $target
   if { $renamed != 2 || $moved != [dict size $offsets] } {
     puts "FAIL  $corner: library renamed and commented $renamed times, $moved of [dict size $offsets] tables moved"
+    exit 1
+  }
+  if { $recapped != [dict size $pin_caps] || $replaced_holds != [dict size $holds] } {
+    puts "FAIL  $corner: $recapped of [dict size $pin_caps] pin capacitances and $replaced_holds of [dict size $holds] hold checks set"
     exit 1
   }
   return $moved
@@ -223,12 +273,17 @@ if { $step eq "write" } {
 
   set derates [expr { $cell eq "srf_section" ? "derated" : "plain" }]
   set arcs [expr { $cell eq "srf_section" ? "clocked output arcs" : "clocked output and feedthrough arcs" }]
-  set moved [anchored_copy $late_model $early_model ${cell}_${corner}_early \
-    "$arcs carry the $derates early arrival; setup and hold arcs equal the late library's" \
-    $early_offsets $slope $table_types]
+  set comment "$arcs carry the $derates early arrival"
+  if { [dict size $pin_caps] > 0 } {
+    append comment "; shielded input pins carry the capacitance that their drivers see"
+  }
+  append comment [expr { [dict size $early_holds] > 0 ? "; hold arcs are measured on the tile's early views, setup arcs equal the late library's" \
+    : "; setup and hold arcs equal the late library's" }]
+  set moved [anchored_copy $late_model $early_model ${cell}_${corner}_early $comment $early_offsets $slope $table_types \
+    $pin_caps $early_holds]
   set extras [lsort -real [lmap {key offset} $early_offsets { lindex $offset 2 }]]
-  puts [format "PASS  %s: %s early library, %d output tables set on the %s early arrival at %s fF, load slope %.4f of the late, %+.3f to %+.3f ps/fF added" \
-    $corner $cell $moved $derates $load $slope [lindex $extras 0] [lindex $extras end]]
+  puts [format "PASS  %s: %s early library, %d output tables set on the %s early arrival at %s fF, load slope %.4f of the late, %+.3f to %+.3f ps/fF added, %d pin capacitances and %d hold checks set" \
+    $corner $cell $moved $derates $load $slope [lindex $extras 0] [lindex $extras end] [dict size $pin_caps] [dict size $early_holds]]
 
   if { $anchored_model ne "" } {
     set shifts [lsort -real [lmap {key offset} $late_offsets { expr { [lindex $offset 0] - [lindex $offset 1] } }]]
@@ -278,7 +333,45 @@ if { $step eq "check" } {
   puts [format "%s  %s: %s, %d output edges at %s fF, early arrivals within %.3f ps of the measured, late within %.3f ps of the %s, %d missing" \
     $verdict $corner $cell [dict size $measured_early] [join [concat $load $second_load] " and "] $early_worst $late_worst \
     [expr { $anchored_model ne "" ? "measured" : "late library" }] $missing]
-  if { $verdict eq "FAIL" } {
+
+  # The early library as written must carry each shielded pin's capacitances and the early hold checks.
+  set found_caps {}
+  set stream [open $early_model]
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^\s*(pin|bus|bundle)\("(.*)"\)} $line -> level pin] } {
+    } elseif { [regexp {^\s*(rise|fall)_capacitance : ([-0-9.eE+]+);} $line -> rf value] } {
+      dict set found_caps $pin $rf $value
+    }
+  }
+  close $stream
+  set wrong_caps 0
+  dict for {pin caps} $pin_caps {
+    foreach rf {rise fall} value $caps {
+      if { ![dict exists $found_caps $pin $rf] || abs([dict get $found_caps $pin $rf] - $value) > 0.0001 } {
+        incr wrong_caps
+      }
+    }
+  }
+  set wrong_holds 0
+  set hold_change 0.0
+  if { [dict size $early_holds] > 0 } {
+    set written [derate_model::raw_checks $early_model]
+    set late_checks [derate_model::raw_checks $handed_late]
+    dict for {key values} $early_holds {
+      if { ![dict exists $written $key] || [dict get $written $key] ne $values } {
+        incr wrong_holds
+        continue
+      }
+      foreach early_value [split $values ,] late_value [split [dict get $late_checks $key] ,] {
+        set hold_change [expr { max($hold_change, abs($early_value - $late_value)) }]
+      }
+    }
+  }
+  set views_verdict [expr { $wrong_caps == 0 && $wrong_holds == 0 ? "PASS" : "FAIL" }]
+  puts [format "%s  %s: %s, %d of %d shielded pin capacitances and %d of %d early hold checks as measured, hold checks up to %.2f ps from the late library's" \
+    $views_verdict $corner $cell [expr { 2 * [dict size $pin_caps] - $wrong_caps }] [expr { 2 * [dict size $pin_caps] }] \
+    [expr { [dict size $early_holds] - $wrong_holds }] [dict size $early_holds] $hold_change]
+  if { $verdict eq "FAIL" || $views_verdict eq "FAIL" } {
     exit 1
   }
 }
