@@ -133,17 +133,22 @@ $(HANDOFF_DIR)/srf_tile_%.spef: $(HANDOFF_TILE_DB) flow/handoff/spef.tcl flow/ha
 # points, and each model session then took 50 minutes instead of 6.
 HANDOFF_MODEL_TRANSITIONS ?=
 
+# $(1) log, $(2) further settings. The target is the model, the first prerequisite the top's SPEF.
+define HANDOFF_MODEL_RUN
+$(call HANDOFF_LIBS,$*) HANDOFF_TILE_LIB=$(HANDOFF_TILE_VIEWS)/srf_tile_$*.lib HANDOFF_CORNER=$* \
+HANDOFF_SECTION_DB=$(HANDOFF_SECTION_DB) HANDOFF_SECTION_SPEF=$< HANDOFF_MODEL=$@.new \
+HANDOFF_VIEWS_SDC=$(abspath sdc/srf_section_views.sdc) SECTION_SDC_DIR=$(abspath sdc) \
+HANDOFF_MODEL_TRANSITIONS="$(HANDOFF_MODEL_TRANSITIONS)" $(2) \
+	$(HANDOFF_OPENROAD) flow/handoff/model.tcl > $(HANDOFF_DIR)/$(1).log 2>&1 \
+	|| { tail -20 $(HANDOFF_DIR)/$(1).log; exit 1; }
+grep -E "^(PASS|FAIL|Model)" $(HANDOFF_DIR)/$(1).log
+rm -f $@.new.raw
+mv $@.new $@
+endef
+
 $(HANDOFF_DIR)/srf_section_%_model.lib: $(HANDOFF_DIR)/srf_section_%.spef $(HANDOFF_TILE_VIEWS)/srf_tile_%.lib \
 		sdc/srf_section_views.sdc sdc/srf_section_func.sdc flow/handoff/model.tcl flow/common/derate_model.tcl
-	$(call HANDOFF_LIBS,$*) HANDOFF_TILE_LIB=$(HANDOFF_TILE_VIEWS)/srf_tile_$*.lib HANDOFF_CORNER=$* \
-	HANDOFF_SECTION_DB=$(HANDOFF_SECTION_DB) HANDOFF_SECTION_SPEF=$< HANDOFF_MODEL=$@.new \
-	HANDOFF_VIEWS_SDC=$(abspath sdc/srf_section_views.sdc) SECTION_SDC_DIR=$(abspath sdc) \
-	HANDOFF_MODEL_TRANSITIONS="$(HANDOFF_MODEL_TRANSITIONS)" \
-		$(HANDOFF_OPENROAD) flow/handoff/model.tcl > $(HANDOFF_DIR)/liberty_$*_model.log 2>&1 \
-		|| { tail -20 $(HANDOFF_DIR)/liberty_$*_model.log; exit 1; }
-	grep -E "^(PASS|FAIL|Model)" $(HANDOFF_DIR)/liberty_$*_model.log
-	rm -f $@.new.raw
-	mv $@.new $@
+	$(call HANDOFF_MODEL_RUN,liberty_$*_model)
 
 # TILE EARLY VIEWS
 # The plain earliest and latest arrival of every tile output edge, from the tile's final database and
@@ -242,15 +247,7 @@ $(HANDOFF_DIR)/early_%.tsv: $(HANDOFF_DIR)/srf_section_%.spef $(HANDOFF_TILE_VIE
 $(HANDOFF_DIR)/early_checks_%.lib: $(HANDOFF_DIR)/srf_section_%.spef $(HANDOFF_TILE_VIEWS)/srf_tile_%.lib \
 		$(HANDOFF_DIR)/srf_tile_%_early.lib sdc/srf_section_views.sdc sdc/srf_section_func.sdc flow/handoff/model.tcl \
 		flow/common/derate_model.tcl
-	$(call HANDOFF_LIBS,$*) HANDOFF_TILE_LIB=$(HANDOFF_TILE_VIEWS)/srf_tile_$*.lib HANDOFF_TILE_EARLY_LIB=$(HANDOFF_DIR)/srf_tile_$*_early.lib \
-	HANDOFF_CORNER=$* HANDOFF_SECTION_DB=$(HANDOFF_SECTION_DB) HANDOFF_SECTION_SPEF=$< HANDOFF_MODEL=$@.new \
-	HANDOFF_VIEWS_SDC=$(abspath sdc/srf_section_views.sdc) SECTION_SDC_DIR=$(abspath sdc) \
-	HANDOFF_MODEL_TRANSITIONS="$(HANDOFF_MODEL_TRANSITIONS)" \
-		$(HANDOFF_OPENROAD) flow/handoff/model.tcl > $(HANDOFF_DIR)/liberty_$*_early_checks.log 2>&1 \
-		|| { tail -20 $(HANDOFF_DIR)/liberty_$*_early_checks.log; exit 1; }
-	grep -E "^(PASS|FAIL|Model)" $(HANDOFF_DIR)/liberty_$*_early_checks.log
-	rm -f $@.new.raw
-	mv $@.new $@
+	$(call HANDOFF_MODEL_RUN,liberty_$*_early_checks,HANDOFF_TILE_EARLY_LIB=$(HANDOFF_DIR)/srf_tile_$*_early.lib)
 
 HANDOFF_INTERMEDIATES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/early_$(corner).tsv $(HANDOFF_DIR)/tile_arrivals_$(corner).tsv \
 	$(HANDOFF_DIR)/srf_section_$(corner)_model.lib $(HANDOFF_DIR)/early_checks_$(corner).lib $(HANDOFF_DIR)/ceff_$(corner)_flat.tsv \
