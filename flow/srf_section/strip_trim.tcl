@@ -273,6 +273,11 @@ foreach {west east buffer} $chains {
 # slack on the extraction. An endpoint that the trim takes from zero or more to below zero gets a delay
 # cell of its own. The flow's hold margins include the loss from its repair to extraction, so an
 # endpoint already below zero is left as the flow's repair left it.
+# The global router follows every change from here on, so that the nets that the trim adds get routes.
+set incremental [expr { [llength $trimmed] > 0 || [llength $markers] > 0 }]
+if { $incremental } {
+  global_route -start_incremental
+}
 set touched {}
 set changes {}
 foreach {inst cell centre} $trimmed {
@@ -374,14 +379,15 @@ foreach marker $markers {
 }
 
 set touched [lsort -unique $touched]
-if { [llength $touched] } {
-  global_route -start_incremental
+if { $incremental } {
   foreach net $touched {
     if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental
+}
+if { [llength $touched] } {
 
   # The router can stop on a pin that it finds without an access point among the routed wires, on a
   # net that the trim did not touch (DRT-1231). That net's wire is taken away too and the route run
