@@ -400,3 +400,15 @@ bar that stops the build.
      - The tile stays frozen. The shielded pins are handled in the tile's
        early views of the hand-off, and no pin buffer goes in.
      - the tile's stage keys and databases in run E6 against E5
+
+At release 1.3 all five are closed. The trim stage aimed at 8 ps and
+reached 7.9 ps at the west strip in E6, read the skew before and after its
+one route, and logged its 31.8 minutes (X1, X2). ``make handoff-test``
+fails on E5's views and passes on E6's at every corner (X3). No stage reads
+the hand-off's early tile views, and the tile's databases in E6 equal E5's,
+so the tile stayed frozen and took no pin buffer (X4, X5). A trial of the
+trim on E4's layout found one weakness beyond these rows: its hold repair
+also reaches the tap request pins of tiles 0 and 7, and the delay cells
+that it put there in the north strip made the router reroute the ``clk``
+trunk (run record "E6: release 1.3"). E6 needed no delay cell. W3 and W4 of the
+release 1.2 review are closed by release 1.3.

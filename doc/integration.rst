@@ -169,8 +169,10 @@ are not delivered.
 must refuse it. The read-backs of the Liberty views must also refuse the
 late library in place of the section's early one, ``write_timing_model``'s
 own library in place of the late one, and the tile's released view in place
-of its early one. The target then holds every arc class of the comparison
-below to its bound at SS, TT and FF.
+of its early one, and the search for shielded tile pins must refuse a tile
+SPEF cut off halfway. The target then holds every arc class of the
+comparison below to its bound at SS, TT and FF, at ideal input edges and at
+1 ps of input transition.
 
 .. list-table::
    :header-rows: 1
@@ -211,8 +213,10 @@ below to its bound at SS, TT and FF.
      - ``srf_section_slow_early.lib``, ``_typical_early.lib``,
        ``_fast_early.lib``
      - the late library with every clocked output table set on the derated
-       early arrival of its output edge, measured on ``6_final.odb`` with the
-       tile's late and early views and the hand-off SPEF of the same corner
+       early arrival of its output edge, and every hold check measured again
+       with the tile's early view read with ``-min``, both on
+       ``6_final.odb`` with the tile's late and early views and the hand-off
+       SPEF of the same corner
      - read with ``-min`` beside the late library: every early arrival within
        0.5 ps of the measured one; the arcs against flat timing as for the
        late library
@@ -222,7 +226,9 @@ below to its bound at SS, TT and FF.
      - the tile's released view with every clocked output and feedthrough
        table set on the plain earliest arrival, measured on the tile's
        ``6_final.odb`` and ``6_final.spef`` with ``sdc/srf_tile_views.sdc``
-       and the view's own clock slew (20, 14 and 11.5 ps at SS, TT and FF)
+       and the view's own clock slew (20, 14 and 11.5 ps at SS, TT and FF),
+       and each shielded input pin's capacitance set to what its drivers in
+       the section effectively see
      - read with ``-min`` beside the released view: every early arrival
        within 0.5 ps of the measured one and every late arrival equal to the
        view's own
@@ -266,14 +272,23 @@ nominal voltage. A reader that derates the section's clocked outputs again
 counts the OCV on them twice, which is pessimistic.
 
 The section's setup and hold checks are single values at an ideal input
-edge. ``HANDOFF_MODEL_TRANSITIONS`` can make them tables on the input
-transition, measured once with each value on every data input, so that the
-chip could drive the inputs at any slew (a BUFx4 driving a port gives about
-17 ps at 3 fF to 170 ps at 46 fF at SS). With 4, 12, 30, 70, 150 and 300 ps
-the SS model of run E3's top took 1291 s at 4 threads (170 to 246 s a
-point), but the check of the method that follows, every tenth input measured
-again without derates at an ideal edge, then differed from the model by up to
-16.4 ps and stopped the run. The axis stays off until that is understood.
+edge, and they hold within the bound below from an ideal edge to 1 ps of
+input transition. They move by about 0.4 ps for each ps of input transition
+at SS, and the tap input setup checks already read 2.0 ps below flat timing
+at an ideal edge there (-2.4 ps at 1 ps, run E5), so a chip that drives the
+inputs at a real slew must take the netlist and SPEF, or keep that margin.
+``HANDOFF_MODEL_TRANSITIONS`` makes the checks tables on the input
+transition, measured once with each value on every data input. An earlier
+trial on run E3's top differed from the model by up to 16.4 ps in the check
+of the method that follows: an input transition set after the parasitics is
+timed wrongly until the SPEF is read again, and 300 ps and then 0 ps left
+1,007 of 1,080 sampled checks off, worst at ``ring_in_addr[2]``. The model
+script now reads the SPEF again after every transition, and the method check
+passes within 0.001 ps. With the tile's axis (4, 12, 30, 70, 150 and 300 ps)
+on E5's build every class held at 20 ps of input transition at every
+corner and at 100 ps at TT and FF, but the tap input setup checks read
+2.6 ps below flat timing at 100 ps at SS, between the 70 and 150 ps points,
+and each model session took 50 minutes instead of 6, so the axis stays off.
 
 The tile's views are written by the same procedure, from
 ``sdc/srf_tile_views.sdc``, which keeps the tile's 5% derates and sets no
@@ -393,15 +408,37 @@ released view has none either. The one feedthrough
 way. Checks, transitions and clock tree path arcs are those of the released
 view.
 
+A tile input whose internal net has enough wire resistance before its loads
+shields part of that net's capacitance from the driver in the section, while
+the released view lumps the whole net into one pin capacitance, which makes
+the driver slow and a hold check downstream of it optimistic. The hand-off
+finds these pins from the tile's SPEF: 20 of the 1,279 inputs (19
+``tap_wr_data`` bits and ``clk``) have a wire time constant seen from the pin
+of 0.75 ps or more. ``tap_wr_data[0]`` has 6.37 ps and put its driver 3.6 ps
+late, so a pin under the bound moves its driver by about 0.4 ps or less, and
+no pin of E5's tile lies between 0.69 and 0.98 ps. For each such pin the
+early view takes the late pin capacitance less the largest difference, over
+the eight copies and per edge, between the effective capacitance that the
+timer gives the pin's driver on the late view and in flat timing. At SS
+``tap_wr_data[0]`` goes from 9.27 fF to 8.11 fF (rise) and 7.74 fF (fall),
+and ``clk`` from 8.47 fF to 6.14 and 5.98 fF. The section's early library
+takes its hold checks from a session that reads these early views with
+``-min`` beside the late ones, and the late views and library keep the whole
+net. The early capacitances come from this section's own drivers, so the
+early tile views serve this section only.
+
 The comparison reads the late library with ``-max`` and the early one with
 ``-min`` in a wrapper, and measures the same arcs in flat timing of both
 routed netlists with the hand-off SPEF, 5% derates and 10 fF port loads. It
 covers the stream ports at both edges, the ring ports and ``pwr_sw_enable``,
 the two operand outputs, and one port of each request kind
 (``tap_wr_data``, ``tap_wr_en``, ``tap_wr_stream``, ``tap_rd0_en``,
-``tap_rd0_stream``, ``tap_rd1_en``, ``tap_rd1_stream``) on tiles 0, 3 and 7.
+``tap_rd0_stream``, ``tap_rd1_en``, ``tap_rd1_stream``) on tiles 0, 3 and 7,
+with every section port that reaches a shielded pin on those tiles (19
+each).
 ``pwr_sw_good`` is left out, because it enters a synchronizer and the model
-has no hold arc on it. Inputs are driven with ideal edges on both sides.
+has no hold arc on it. Inputs are driven with ideal edges on both sides, and again at 1 ps of
+input transition (``HANDOFF_ARC_TRANSITIONS``).
 ``HANDOFF_ARC_LOAD`` in the environment of ``flow/handoff/arcs.tcl`` sets
 another port load (the figures at 1.5 fF and 46 fF above were taken so). An
 arc class passes when every arc agrees with flat timing within 5 ps and none
@@ -426,9 +463,10 @@ is more than 2.5 ps optimistic:
      - above flat
      - -5.0 to +2.5
 
-The figures below come from run E5's section and tile databases (model less
-flat, in ps, smallest and largest of each class). Checks and delays at ports
-whose paths stay in the top agree within 0.1 ps.
+The figures below come from run E6's section and tile databases (model less
+flat, in ps, smallest and largest of each class, at ideal input edges).
+Checks and delays at ports whose paths stay in the top agree within 0.1 ps
+(within 0.4 ps at 1 ps of input transition).
 
 .. list-table::
    :header-rows: 1
@@ -443,32 +481,28 @@ whose paths stay in the top agree within 0.1 ps.
      - 0.0
    * - stream, ring and regulator outputs (late, early)
      - 0.0
-     - 0.0
      - 0.0 to +0.1
-   * - tap inputs, setup
-     - -2.0 to +1.4
+     - 0.0
+   * - tap inputs, setup (76 ports)
+     - -1.9 to +1.4
      - -1.6 to +1.9
      - -1.4 to +1.8
    * - tap inputs, hold
-     - -3.4 to +0.8
-     - -3.0 to +0.9
-     - -2.5 to +0.9
+     - -0.2 to +2.8
+     - +0.2 to +2.7
+     - +0.5 to +3.1
    * - tap outputs, late delay
-     - +0.5 to +1.1
-     - +0.8 to +1.0
-     - +0.9
+     - +0.6 to +1.1
+     - +0.8 to +1.1
+     - +0.8 to +0.9
    * - tap outputs, early delay
-     - +1.8 to +2.2
-     - +1.4 to +1.6
-     - +1.2 to +1.4
+     - +0.2 to +0.6
+     - +0.1 to +0.2
+     - 0.0 to +0.1
 
-The tap input hold class misses its bound at SS and TT on one port,
-``tap_wr_data[0]`` of tile 0, where the model reads 3.4 ps (SS) and 3.0 ps
-(TT) below flat timing, which is optimistic. No other request port reads
-below -0.8 ps. Inside the tile that pin's net runs through 0.83 kOhm of wire
-to its first hold buffer and carries 8.8 fF, which the view gives as one pin
-capacitance. Driving that lumped load, the top's port buffer reads 45.4 ps
-at SS on E3's layout, against 41.8 ps in flat timing, where the wire's
-resistance shields part of the load. Until the tile's views give such pins a smaller load for
-min paths, the chip's hold timing of ``tap_wr_data[0]`` should keep 3.5 ps
-of margin or take the netlist and SPEF.
+At 1 ps of input transition the tap input setup checks read down to -2.3 ps
+at SS and the hold checks at least +0.1 ps. With release 1.2's tile early
+views the hold check of ``tap_wr_data[0]`` read 3.4 ps below flat timing at
+SS, and the same ports of tiles 3 and 7 3.3 ps below; the shielded pins'
+effective capacitance now puts every tap input hold check on the safe side
+of flat timing within 0.2 ps.

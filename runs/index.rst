@@ -416,3 +416,25 @@ record says so.
      - 1,869 (top, tiles excluded), 4,116 (tile)
      - 1bc1eb9
      - :doc:`e5_release`
+   * - S14
+     - top
+     - clock tree to the trim stage on E5's placement, with the strip trees grouped by location
+     - flat skew only
+     -
+     -
+     - 0
+     - 0
+     -
+     - b603144
+     - :doc:`s14_strip_trees`
+   * - E6
+     - both
+     - ``make signoff`` from a clean checkout with the strip trim (release 1.3), release runs, hand-off
+     - +35.3 (top), +46.1 (tile), sign-off
+     - 0
+     - +6.3 (top), +15.3 (tile)
+     - 0
+     - 0
+     - 1,871 (top, tiles excluded), 4,116 (tile)
+     - 3ce4447
+     - :doc:`e6_release`

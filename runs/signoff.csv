@@ -5,20 +5,20 @@ srf_section,bench_latency_min_cycles,34
 srf_section,bench_westbound_bits_per_cycle,512
 srf_section,bench_workload_end_ns,3468
 srf_section,bench_workload_start_ns,468
-srf_section,cell_area_um2,1868.91
+srf_section,cell_area_um2,1871.49
 srf_section,core_area_um2,69240
 srf_section,die_area_um2,71207.1
 srf_section,excepted_endpoints,1202
 srf_section,exceptions,30
-srf_section,hold_slack_ns,0.001859
+srf_section,hold_slack_ns,0.00631
 srf_section,latency_spread_cycles,0
 srf_section,max_delays_ns,1
 srf_section,period_ns,1
-srf_section,power_mw,177.899
-srf_section,setup_slack_ns,0.03226
+srf_section,power_mw,177.902
+srf_section,setup_slack_ns,0.035289
 srf_section,synth_cells,6935
 srf_section,timed_endpoints,36222
-srf_section,wire_length_um,136075
+srf_section,wire_length_um,136597
 srf_tile,bench_eastbound_bits_per_cycle,512
 srf_tile,bench_latency_max_cycles,34
 srf_tile,bench_latency_min_cycles,34

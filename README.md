@@ -11,32 +11,34 @@ stage, the power-up sequencer and the output clamps.
 
 ![Routed section](runs/srf_section_routed.png)
 
-The routed section (run E5), with the supply straps above M4 hidden: the
+The routed section (run E6), with the supply straps above M4 hidden: the
 `PD_AON` strip and the west strip on the left, the eight tiles, the east
 strip on the right and the north strip along the top.
 
+## Release 1.3
+
+Release 1.3 is built by run E6: `make signoff SIGNOFF_CORES=8
+SIGNOFF_RECORD=--record` once, from a clean clone of commit 3ce4447 with an
+empty build folder (record runs/e6_release.rst). The commits after 3ce4447
+change only documents and records, so the flow inputs of this commit are
+those of E6. E6 gave SIGNOFF PASS at both levels, passed every project
+check and exited 0, and the release bars pass at both levels. `make handoff`
+and `make handoff-test` pass on E6's build. Release 1.3 is signed off.
+
+| change since 1.2 | commit | effect |
+|---|---|---|
+| the end strips' leaves are cut across the longer side of their group's box, and a leaf that spreads much wider than the rest is driven as two halves | b603144 | widest strip leaf wire 5.5 ps at SS (E5: 14.5 ps); the west strip's pairs spread over 15.0 ps at SS (E5: 22.1 ps) |
+| a trim stage on the routed layout sizes and places each end strip chain's last buffer by flat timing of the flow's extraction, repairs the hold that the change calls for, and routes the touched nets once | b603144, 3ce4447 | west strip within 7.6 ps at SS and 7.9 ps at FF (E5: 15.9 and 10.7 ps); 31.8 minutes |
+| the trim stage takes the nets of sign-off's routing markers on the routed database and routes them again away from each marker | b603144 | no net name or window in `config.mk`; E4's end-of-line markers cleared by the stage on a copy of E4's database |
+| the hand-off's early tile views give shielded input pins their effective capacitance, and the early section library takes hold checks read through them | daae0c1 | `tap_wr_data[0]`'s hold check from 3.4 ps optimistic to safe; `make handoff-test` holds 12 of 12 classes at SS, TT and FF |
+| the section model's input checks were traced (the SPEF must be read again after an input transition); they stay single values, valid from an ideal edge to 1 ps, and the test compares at both ends | daae0c1 | method check within 0.001 ps with the transition axis on |
+
 ## Release 1.2
 
-Release 1.2 is built by run E5: `make signoff SIGNOFF_CORES=8
-SIGNOFF_RECORD=--record` once, from a clean clone of commit 1bc1eb9 with an
-empty build folder (record runs/e5_release.rst). The commits after 1bc1eb9
-change only documents and records, so the flow inputs
-of this commit are those of E5. Both levels give SIGNOFF PASS in E5 and
-with the release bars, but two project checks miss, both listed in
-`signoff/pending`: boundary skew at the west strip (15.9 ps at SS against
-10 ps) and one arc class of `make handoff-test` (a tap input's hold check
-3.4 ps optimistic at SS against 2.5 ps). Release 1.2 is therefore not
-signed off. Release 1.1 stays the signed-off release.
-
-| change since 1.1 | commit | effect |
-|---|---|---|
-| the tile views' input checks are tables on the input transition, and each corner's view takes its own clock slew | ab5d0dd | the request checks within 3.4 ps of flat timing (were up to 22 ps optimistic at SS); the views stage takes about 21 minutes |
-| the hand-off adds an early library for each corner, read with `-min`, and early views of the tile; the output tables are set on measured arrivals | bc1d6f1 | early delays within 2.2 ps of flat timing (were 37 to 122 ps above); `pwr_sw_enable` within 0.2 ps (was 4 to 8 ps optimistic) |
-| `make handoff-test` holds 12 arc classes at SS, TT and FF within 5 ps of flat timing and 2.5 ps on the optimistic side | bc1d6f1 | fails on E3's views; on E5 one class misses at SS and TT (see below) |
-| the top repairs hold against a margin for each class of path, derived in the plan from `make hold-classes` | 830c74f, c8e99f3 | top hold buffers 2,167 (E3 2,268), 1 left ahead of the request port buffers (E3 138) |
-| the end strips' trims: west chain's last buffer at 0.40 of its route, east chain ending in a BUFx3 at 0.92 | e183253 | east strip within 6.9 ps; the west strip overshot to 15.9 ps at SS |
-| a scripted ECO routes again the one net that E4 left on an end-of-line keep-out | 1bc1eb9 | the top's routing check passes |
-| the top's synthesis reads only its own RTL and the tile's port list | 5de06e6, 917c9eb | a change inside the tile no longer reruns the top's synthesis |
+Release 1.2 is commit 1bc1eb9, built by run E5 (record runs/e5_release.rst).
+It gave SIGNOFF PASS at both levels, but boundary skew at the west strip and
+one arc class of `make handoff-test` missed, so it was not signed off.
+Checking out 1bc1eb9 and running `make signoff` builds it again.
 
 ## Release 1.1
 
@@ -47,46 +49,45 @@ levels and passed every project check, and it is signed off. Checking out
 
 ## Targets and results
 
-Figures come from run E5 (tile and top of release 1.2) unless the last
+Figures come from run E6 (tile and top of release 1.3) unless the last
 column names another run; runs/index.rst lists every run with its record.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | tile: setup +46.1 ps, hold +15.3 ps at FF; top (tile views with OCV): setup +32.3 ps, hold +1.9 ps at FF | E5 |
-| flat timing, both netlists with each tile's SPEF | met at SS and FF in both modes | met in `func` and `shift` at SS and FF; worst hold at FF +1.9 ps (a west strip scan input), worst setup at SS +34.7 ps | E5 |
-| reset relay leg to `u_relay_east` | at least 60 ps at SS | +134.4 ps on the tile views, +132.7 ps in flat timing | E5 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | tile: setup +46.1 ps, hold +15.3 ps at FF; top (tile views with OCV): setup +35.3 ps, hold +6.3 ps at FF | E6 |
+| flat timing, both netlists with each tile's SPEF | met at SS and FF in both modes | met in `func` and `shift` at SS and FF; worst hold at FF +4.7 ps (a tap request register of tile 0), worst setup at SS +36.0 ps | E6 |
+| reset relay leg to `u_relay_east` | at least 60 ps at SS | +156.9 ps in flat timing | E6 |
 | bandwidth each way | 512 bits per cycle | 512 and 512 | bench workload |
 | latency, edge to edge | at most 35 cycles, equal for every stream | 34 max, 34 min | bench workload |
-| tile cells | about 26,000 | 32,682 placed and routed | E5 |
-| tile utilization | 50% | 50.0% at the floorplan, 57.9% routed (cells and taps over the core, bound 58%) | E5 |
-| tile outline | 1.2:1, die area 7,450 to 7,530 um2 | 94.824 x 79.380 um die (1.195, 7,527 um2) | E5 |
-| top cells | about 10,000 | 6,935 synthesized, 15,186 placed and routed (port buffers and repair) | E5 |
-| section outline | die area 70,500 to 71,210 um2 | 826.740 x 86.130 um die (71,207 um2) | E5 |
-| channels between tiles | at most 10 um | 4.008 um | E5 |
-| SLVT share | at most 32% of cells | 0% (RVT only) | E5 |
-| hold buffers | under 8% of cell area | section 7.35% (tile 7.10%) | E5 |
-| clock skew | hop registers within 15 ps of the mean | tile hop registers from 6.7 ps below to 7.7 ps above their mean at SS | E5 |
-| clock skew across boundaries | neighbouring hop registers within 10 ps | every tile boundary and the east strip at SS and FF (widest pairs: tiles 0 and 1 9.2 ps, east strip 6.9 ps); the west strip misses, -6.2 to +15.9 ps at SS and -7.9 to +10.7 ps at FF (in `signoff/pending`) | E5 |
-| section model against flat timing | every check and late and early delay within 5 ps, at most 2.5 ps optimistic | 11 of 12 arc classes at SS and TT, 12 of 12 at FF; tap input hold down to -3.4 ps at SS on one port (in `signoff/pending`); early delays +1.2 to +2.2 ps | E5 |
-| static IR drop, tile share | 0.5% of each rail | 0.383% | E5 |
-| static IR drop, top share | 1.9% of each rail | VDD_SW 1.70%, VSS 1.79%, VDD_AON 0.65% | E5 |
-| power (workload, TT) | | tile 20.75 mW, section 177.9 mW | E5 |
-| scan chains | every chain shifts intact | 8 chains of 4,968 to 4,971 flops and the 93-flop always-on chain, all intact, the always-on chain also with `PD_SW` unknown | E5 |
-| four-state simulations | no control output unknown after reset; clamped outputs zero, ring intact, restart | reset, power-down, unrequested drop and shared rail pass on the RTL and on the routed netlists, with an access in the first cycle after each reset | E5 |
+| tile cells | about 26,000 | 32,682 placed and routed | E6 |
+| tile utilization | 50% | 50.0% at the floorplan, 57.9% routed (cells and taps over the core, bound 58%) | E6 |
+| tile outline | 1.2:1, die area 7,450 to 7,530 um2 | 94.824 x 79.380 um die (1.195, 7,527 um2) | E6 |
+| top cells | about 10,000 | 6,935 synthesized, 15,200 placed and routed (port buffers and repair) | E6 |
+| section outline | die area 70,500 to 71,210 um2 | 826.740 x 86.130 um die (71,207 um2) | E6 |
+| channels between tiles | at most 10 um | 4.008 um | E6 |
+| SLVT share | at most 32% of cells | 0% (RVT only) | E6 |
+| hold buffers | under 8% of cell area | section 7.35% (tile 7.10%) | E6 |
+| clock skew | hop registers within 15 ps of the mean | tile hop registers from 6.7 ps below to 7.7 ps above their mean at SS | E6 |
+| clock skew across boundaries | neighbouring hop registers within 10 ps | every boundary at SS and FF: west strip -7.4 to +7.6 ps at SS and -7.3 to +7.9 ps at FF, east strip -6.1 to +7.6 and -5.4 to +7.0 ps, widest tile boundary 9.2 ps (tiles 0 and 1 at SS) | E6 |
+| section model against flat timing | every check and late and early delay within 5 ps, at most 2.5 ps optimistic | 12 of 12 arc classes at SS, TT and FF, at ideal input edges and at 1 ps of input transition, with 76 tap input ports; tap input setup -2.3 to +1.9 ps, hold -0.2 to +3.4 ps | E6 |
+| static IR drop, tile share | 0.5% of each rail | 0.383% | E6 |
+| static IR drop, top share | 1.9% of each rail | VDD_SW 1.68%, VSS 1.79%, VDD_AON 0.65% | E6 |
+| power (workload, TT) | | tile 20.75 mW, section 177.9 mW | E6 |
+| scan chains | every chain shifts intact | 8 chains of 4,968 to 4,971 flops and the 93-flop always-on chain, all intact, the always-on chain also with `PD_SW` unknown | E6 |
+| four-state simulations | no control output unknown after reset; clamped outputs zero, ring intact, restart | reset, power-down, unrequested drop and shared rail pass on the RTL and on the routed netlists, with an access in the first cycle after each reset | E6 |
 
 ## Sign-off status
 
-Both levels give SIGNOFF PASS in run E5, the tile with 26 checks passed and
+Both levels give SIGNOFF PASS in run E6, the tile with 26 checks passed and
 the top with 28 (the lock check does not apply in a clone outside the
-project's folder), and again with the release bars from a checkout of
-1bc1eb9 inside it, the tile with 28 and the top with 30. runs/signoff.csv holds E5's figures. Of the
-project's checks in the same run, flat timing, scan shift, the four-state
-runs and the floorplan, chain and target checks pass, and boundary skew
-fails at the west strip. `make handoff` on E5 builds every view, and
-`make handoff-test` misses on one arc class. Both misses stand in
-`signoff/pending` with their figures and causes, so the design is not
-signed off at release 1.2. Release 1.1 (commit 187e5cb) was signed off by
-run E3 on the same specification.
+project's folder), and again with the release bars from a checkout inside
+it, the tile with 28 and the top with 30. runs/signoff.csv holds E6's
+figures. Every project check of the same run passes: flat timing, boundary
+skew, scan shift, the four-state runs and the floorplan, chain and target
+checks. `make handoff` on E6 builds every view and `make handoff-test`
+passes. `signoff/pending` lists no open item, and the design is signed off
+at release 1.3. Release 1.1 (commit 187e5cb, run E3) was signed off on the
+same specification.
 
 ## Release 1.0
 
@@ -121,28 +122,44 @@ Closed:
   release bars as well, the top's grid with single-net bump pads within the
   top's 1.9% IR share;
 - `make signoff` in one invocation from a clean checkout, exiting 0 (run E3,
-  release 1.1); run E5 (release 1.2) gives SIGNOFF PASS at both levels;
+  release 1.1, and run E6, release 1.3);
 - stages keyed to the content of their inputs, the thread count and the tool
   versions, each level's synthesis reading only its own RTL (the top the
   tile's port list);
+- the end strips' clock trees grouped by location, and their trim on the
+  routed layout by a stage of its own, which also routes again the nets of
+  sign-off's routing markers;
 - the top's hold repair margins by class of path, derived in the plan;
 - tile views with input checks on the input transition, and a hand-off model
-  with early arcs;
-- hand-off views (`make handoff`), built and read back from run E5;
+  with early arcs whose tile early views give shielded pins their effective
+  capacitance;
+- hand-off views (`make handoff`), built and read back from run E6, with
+  `make handoff-test` passing;
 - scan shift simulation, four-state simulations on the routed netlists
   (reset, power-down, unrequested drop and shared rail), flat timing,
   boundary skew, floorplan and chain checks and the targets script.
 
-Open (in `signoff/pending`):
-- boundary skew at the west strip, 15.9 ps at SS in E5 against 10 ps, from
-  the end strip trim of e183253 and one slow leaf net of the strip's tree;
-- `make handoff-test`: the section model's hold check of `tap_wr_data[0]`
-  reads 3.4 ps optimistic at SS and 3.0 ps at TT against 2.5 ps, because
-  the tile view lumps that pin's long internal net into its capacitance.
-
-Not yet done: the section model's input checks on the input transition (the
-method check fails with the axis on), and a clean `make signoff` whose every
-project check passes with the route ECO in place.
+Open (none in `signoff/pending`):
+- the hold margins by the plan's rule from E6's own measurement (`make
+  hold-classes`): the strips' own paths 10.3 ps (8.9 used), the ring and
+  scan inputs 8.5 ps (5.7 used) and tile 7 to the east strip 19.1 ps (14.5
+  used, view error 15.1 ps). E6's hold passes with the margins it used
+  (flat +4.7 ps at FF), and the new margins go into the flow constraints of
+  the next build.
+- the trim stage's hold repair reaches every data input of tiles 0 and 7,
+  including the tap request pins, whose slack moves with the port budgets'
+  reference when a strip moves. On a copy of E4's layout it put ten delay
+  cells in the north strip, and the router then rerouted the `clk` trunk
+  there, 13.7 ps later to every tile. E6 needed no delay cell. The repair
+  should reach only the strips' registers and the tile pins that the strips
+  drive.
+- the west strip's spread of pairs with tile 0 is 15.0 ps at SS and 15.2 ps
+  at FF in E6, against the east strip's 13.7 and 12.4 ps: within 2 ps at SS,
+  2.8 ps apart at FF. The strips themselves differ by 0.8 ps at FF; the
+  rest comes from the tile registers that pair with each strip.
+- the section model's checks are single values, valid from an ideal edge to
+  1 ps of input transition. With the transition axis on, the tap input setup
+  checks read 2.6 ps optimistic at 100 ps at SS (run on E5's build).
 
 ## Tools
 
@@ -158,14 +175,15 @@ ASAP7 kit that the flow ships.
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants) at both levels, the stage key test, the four-state simulations on RTL, the tile through placement with its floorplan check and its bad inputs, the top through placement with its floorplan and chain checks and their bad inputs, and sign-off's early checks at both levels |
 | `make signoff` | every level from its sources to GDS, each level's whole sign-off run (`SIGNOFF_RECORD=--record` renews runs/signoff.csv), then the project's own checks (about two and a half hours on 8 threads) |
 | `make tile-views`, `make tile-signoff` | the tile through routing and its views, and its whole sign-off run |
-| `make section-final`, `make section-signoff` | the top through routing, fill and GDS on the tile's views, and its whole sign-off run |
+| `make section-final`, `make section-signoff` | the top through routing, the end strips' clock trim, fill and GDS on the tile's views, and its whole sign-off run |
+| `make section-trim-test` | the trim stage's reading of sign-off's routing report, refusing a missing report, an unreadable line and a wrong count |
 | `make flat-timing`, `make boundary-skew` | flat timing of both routed netlists at SS and FF in both modes, and clock skew across every tile boundary |
 | `make scan-shift`, `make scan-shift-bad` | the scan shift simulation of the routed netlists, and its bad input |
 | `make four-state`, `make sim-four-state-final` | the four-state simulations (reset, power-down, unrequested drop, shared rail) on the RTL with their bad inputs, and on the routed netlists |
 | `make targets-tile`, `make targets-section` | utilization, channels, SLVT and hold buffer share of the routed levels |
 | `make section-check-floorplan`, `make section-check-chains` | the top's floorplan and chain check |
 | `make tile-image`, `make section-image` | layout pictures of the placed levels |
-| `make handoff`, `make handoff-test` | the hand-off views (GDS, LEF, late and early Liberty at SS, TT and FF, the tile's early views, netlists, SPEF, SDC, UPF) in `build/handoff`, each read back, with the model's arcs against flat timing; and the refused bad views and the bound on every arc class |
+| `make handoff`, `make handoff-test` | the hand-off views (GDS, LEF, late and early Liberty at SS, TT and FF, the tile's early views with its shielded pins, netlists, SPEF, SDC, UPF) in `build/handoff`, each read back, with the model's arcs against flat timing at ideal edges and at 1 ps of input transition; and the refused bad views and the bound on every arc class |
 | `make hold-classes`, `make hold-classes-test` | the top's hold at FF by class of path on the views, flat, and in the flow after the tree and at global route, with each class's view error, landing loss and margin; and the refused short flat table |
 | `make ir-path` | the static drop of the worst west strip pin and of tile 0, shared out along its path, from the top's sign-off run |
 | `make flat-timing-report FLAT_REPORT=PIN` | the worst flat path to one endpoint with both clock paths |
@@ -182,7 +200,9 @@ since its last run: the settings of `config.mk` that it reads, the hooks and
 SDC files that these name and source, the RTL, the tile views that the top
 reads, the thread count (`TILE_CORES` or `SECTION_CORES`), the versions of
 OpenROAD, of Yosys at synthesis and of KLayout at the final stage, a hash of
-the ORFS makefiles and scripts, and the key of the stage before it. ORFS runs
+the ORFS makefiles and scripts, and the key of the stage before it. The top's
+trim stage also runs OpenSTA and sign-off's routing check, whose versions are
+not in its key. ORFS runs
 the `openroad`, `yosys` and `klayout` found on PATH, or those given as
 `OPENROAD_EXE`, `YOSYS_EXE` and `KLAYOUT_CMD`. `scripts/stage_key.py` writes
 the keys into `build/srf_tile/stages` and `build/srf_section/stages`, and
