@@ -173,7 +173,7 @@ ASAP7 kit that the flow ships.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants) at both levels, the stage key test, the four-state simulations on RTL, the tile through placement with its floorplan check and its bad inputs, the top through placement with its floorplan and chain checks and their bad inputs, and sign-off's early checks at both levels |
-| `make signoff` | every level from its sources to GDS, each level's whole sign-off run (`SIGNOFF_RECORD=--record` renews runs/signoff.csv), then the project's own checks (about two and a half hours on 8 threads) |
+| `make signoff` | every level from its sources to GDS, each level's whole sign-off run (`SIGNOFF_RECORD=--record` renews runs/signoff.csv), then the project's own checks (about three hours on 8 threads; run E6 took 167 minutes) |
 | `make tile-views`, `make tile-signoff` | the tile through routing and its views, and its whole sign-off run |
 | `make section-final`, `make section-signoff` | the top through routing, the end strips' clock trim, fill and GDS on the tile's views, and its whole sign-off run |
 | `make section-trim-test` | the trim stage's reading of sign-off's routing report, refusing a missing report, an unreadable line and a wrong count |
