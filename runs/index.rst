@@ -438,3 +438,14 @@ record says so.
      - 1,871 (top, tiles excluded), 4,116 (tile)
      - 3ce4447
      - :doc:`e6_release`
+   * - E7
+     - both
+     - ``make signoff`` of release 1.3 again from a clean checkout on a replaced machine, release runs, hand-off
+     - +35.3 (top), +46.1 (tile), sign-off
+     - 0
+     - +6.3 (top), +15.3 (tile)
+     - 0
+     - 0
+     - 1,871 (top, tiles excluded), 4,116 (tile)
+     - fe64219
+     - :doc:`e7_rebuild`

@@ -24,6 +24,10 @@ change only documents and records, so the flow inputs of this commit are
 those of E6. E6 gave SIGNOFF PASS at both levels, passed every project
 check and exited 0, and the release bars pass at both levels. `make handoff`
 and `make handoff-test` pass on E6's build. Release 1.3 is signed off.
+Run E7 built it again from a clean clone of commit fe64219 on a replaced
+machine (record runs/e7_rebuild.rst): the same SIGNOFF PASS at both levels
+with and without the release bars, the same runs/signoff.csv line for line,
+the same project checks and hand-off test figures, exit 0 in 172.6 minutes.
 
 | change since 1.2 | commit | effect |
 |---|---|---|
@@ -87,7 +91,8 @@ skew, scan shift, the four-state runs and the floorplan, chain and target
 checks. `make handoff` on E6 builds every view and `make handoff-test`
 passes. `signoff/pending` lists no open item, and the design is signed off
 at release 1.3. Release 1.1 (commit 187e5cb, run E3) was signed off on the
-same specification.
+same specification. Run E7 (commit fe64219, with E6's flow inputs) repeated
+every one of these results on a replaced machine.
 
 ## Release 1.0
 
